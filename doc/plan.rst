@@ -1,0 +1,518 @@
+HISQ normal-operator cluster
+============================
+
+The cluster applies the even-odd preconditioned staggered operator with
+fat and long (HISQ) links and runs the vector algebra of one
+conjugate-gradient (CG) solver on a local lattice of 2,048 sites. A chip
+carries 16 clusters. The cluster is built as eight identical hop tiles
+(``hisq_tile``) under one top (``hisq_cluster``) with 20 single-port
+SRAMs, on ASAP7 at 850 MHz.
+
+This document is the specification. The ports, the link-stream layout,
+the halo words and the registers are specified in *HISQ cluster
+interface*. Integration is described in *HISQ cluster integration notes*.
+
+Lattice and fields
+------------------
+
+The lattice is 8 x 8 x 8 x 4 sites in (x, y, z, t), x fastest. The site
+index is ``s = x + 8y + 64z + 512t``. A site is even when
+``x + y + z + t`` is even. Each parity has 1,024 sites, and the word
+index of a site within its parity is ``w = s >> 1``, so
+``w = (x >> 1) + 4y + 32z + 256t``.
+
+Five fields are held, one 104-bit word per site:
+
+======  ===========  ==================================
+field   sites        use
+======  ===========  ==================================
+x       even         solution
+r       even         residual
+p       even         search direction
+q       even         operator applied to p
+t       odd          intermediate field of the hop passes
+======  ===========  ==================================
+
+Each field has four banks of 256 words (``fakeram_256x128`` behind
+``sram_256x128``). The bank and the address of word ``w`` are::
+
+    bank    = ((x >> 1) + y + z + t) mod 4
+    address = 64t + 8z + y
+
+Word ``w`` is found again from bank and address because ``x >> 1`` is
+``(bank - y - z - t) mod 4``. Sequential word indices rotate through all
+four banks, and the 16 neighbors of one site spread over all four.
+Bits 104 to 127 of an SRAM word are written as zero and never read.
+
+Number formats
+--------------
+
+All arithmetic is integer and every step is specified to the bit, so the
+reference model and the RTL agree exactly.
+
+Vector word
+   Six 16-bit two's-complement mantissas and one 8-bit two's-complement
+   exponent ``e`` shared by the site. Component ``c`` (0 to 5) has the
+   value ``m[c] * 2^e``. Components are the real and imaginary parts of
+   the three colors: ``c = 2 * color + part`` with part 0 real. In a word,
+   mantissa ``c`` is in bits ``16c + 15`` to ``16c`` and the exponent in
+   bits 103 to 96.
+
+Zero word
+   A word whose six mantissas are zero carries exponent -128. Every
+   result that is zero is written this way, and loaded fields must follow
+   the same rule.
+
+Link entry
+   A complex Q2.14 number, two 16-bit two's-complement integers with the
+   value ``u * 2^-14``, range -2.0 to just under 2.0.
+
+Scalar
+   A 16-bit two's-complement mantissa ``M`` and an 8-bit
+   two's-complement exponent ``E`` (24 bits, mantissa in bits 15 to 0),
+   with the value ``M * 2^(E - 14)``. The mass term 4m^2, alpha and beta
+   use it.
+
+Hop sum
+   A 40-bit two's-complement accumulator ``A`` with a running exponent
+   ``R`` (nine bits, signed), value ``A * 2^(R - 14)``.
+
+Dot sum
+   A 96-bit two's-complement accumulator ``D`` with the value
+   ``D * 2^-F``, where ``F`` (0 to 255) is the chip-wide binary point set
+   in the register DOT_POINT.
+
+Operand exponents
+~~~~~~~~~~~~~~~~~
+
+Wherever a product or a word enters an aligned sum, it carries a nine-bit
+signed operand exponent. For a neighbor word it is the word's exponent,
+sign-extended. For the mass hop it is ``e(p) + E(mass)``, which lies in
+-256 to 254 and always fits. An operand whose word has six zero
+mantissas, or whose scalar mantissa is zero, gets the operand exponent
+-256 instead, so that a zero operand never raises the running exponent.
+
+Alignment
+~~~~~~~~~
+
+Within one sum, the running exponent is the largest operand exponent
+seen so far. A term whose operand exponent ``e`` is below ``R`` is
+shifted right arithmetically by ``R - e`` before it is added. When an
+operand raises ``R`` to ``e``, the accumulator is first shifted right
+arithmetically by ``e - R``. Arithmetic shifts round toward minus
+infinity: the dropped bits are discarded, so a small negative term
+becomes -1 and never 0. Shift counts of 40 or more give 0 or -1.
+
+Renormalization
+~~~~~~~~~~~~~~~
+
+A sum of six accumulators ``A[0..5]`` with running exponent ``R`` is
+turned into a vector word as follows.
+
+1. If all six are zero, the result is the zero word, with no status.
+2. For each component, ``n[c]`` is the index of the highest bit of
+   ``A[c]`` (of ``~A[c]`` when negative), or -1 where there is none. Let
+   ``n`` be the largest ``n[c]``.
+3. The right shift is ``k = n - 14``. If ``k <= 0`` the mantissas are
+   ``A[c] << -k``, exactly.
+4. If ``k > 0`` each ``A[c]`` is divided by ``2^k`` and rounded to the
+   nearest integer, ties to even. If any rounded mantissa exceeds 32,767
+   (only positive values can), ``k`` is increased by one and all six are
+   rounded again from ``A``. The second rounding always fits.
+5. The exponent is ``e = R - 14 + k``.
+6. If ``e > 127`` the word saturates: positive mantissas become 32,767,
+   negative ones -32,768, zeros stay zero, the exponent is 127, and the
+   overflow status is set.
+7. If ``e < -128`` the word is flushed to the zero word and the underflow
+   status is set.
+
+For example, with ``A = 65,535`` and ``R = 14``, ``n = 15`` and ``k = 1``
+gives 32,767.5, which rounds to 32,768 and does not fit, so ``k = 2``
+gives 16,384 with ``e = 2``.
+
+Hop arithmetic
+~~~~~~~~~~~~~~
+
+In one beat a tile multiplies link column ``j`` (entries ``U[i][j]`` for
+rows ``i`` = 0 to 2) by neighbor component ``v[j]``. For each row the
+real and imaginary parts are::
+
+    plain:      re = Ur*vr - Ui*vi     im = Ur*vi + Ui*vr
+    conjugated: re = Ur*vr + Ui*vi     im = Ur*vi - Ui*vr
+
+Each product is a full 32-bit product of two 16-bit integers, and the
+sums are kept to 33 bits, so an entry of -2.0 (0x8000) is exact in both
+forms. Where the hop is negated, the 33-bit sum is negated (34 bits).
+The term enters the hop sum of row ``i`` with the hop's operand exponent.
+
+A forward hop in direction mu uses the link ``U_mu(s)`` plainly. A
+backward hop uses ``U_mu(s - mu)^+``: the link stream carries row ``j``
+of ``U_mu(s - mu)`` as column ``j``, and the tile conjugates it and
+negates the product. The outer pass negates every link hop once more
+(its pass-level sign), and its mass hop is neither conjugated nor
+negated:
+
+==========  =========  ========  =========
+pass        hop        conjugate negate
+==========  =========  ========  =========
+inner       forward    no        no
+inner       backward   yes       yes
+outer       forward    no        yes
+outer       backward   yes       no
+outer       mass       no        no
+==========  =========  ========  =========
+
+The inner pass thus computes ``t = D p`` on odd sites and the outer pass
+``q = 4m^2 p - D t`` on even sites, where
+``D p(s) = sum over mu of U_mu(s) p(s + mu) - U_mu(s - mu)^+ p(s - mu)``
+for the fat links (distance 1) and the same with the long links at
+distance 3. Staggered phases and the factor of one half are folded into
+the links by the memory fabric. D is anti-Hermitian, so
+``q = 4m^2 p - D_eo D_oe p`` is positive definite.
+
+The largest hop sum is 51 terms of at most ``2^31``, which is below
+``2^37``, so the 40-bit accumulator never overflows.
+
+Vector arithmetic
+~~~~~~~~~~~~~~~~~
+
+The vector unit forms each new component from two terms with the same
+alignment and renormalization as a hop. A vector operand ``m * 2^e``
+enters as the term ``m << 14`` with operand exponent ``e``. A product of
+a scalar ``M * 2^(E - 14)`` and a mantissa ``m * 2^e`` enters as the
+32-bit product ``M * m`` with operand exponent ``E + e``.
+
+==========  =========================  ==============================
+pass        result                     terms
+==========  =========================  ==============================
+update      x' = x + alpha p           ``x << 14``, ``alpha * p``
+update      r' = r - alpha q           ``r << 14``, ``-(alpha * q)``
+direction   p' = r + beta p            ``r << 14``, ``beta * p``
+==========  =========================  ==============================
+
+The running exponent of each site is the larger operand exponent of its
+two terms (zero operands count as -256); the smaller term is shifted
+right. Vector results set the vector overflow and underflow status bits.
+
+Dot products
+~~~~~~~~~~~~
+
+The dot products are ``p . q`` in the outer pass and ``r' . r'`` in the
+update pass, each the sum over sites and components of ``a[c] * b[c]``.
+A product ``P`` (32 bits) of mantissas with exponents ``ea`` and ``eb``
+is shifted by ``s = ea + eb + F``: left by ``s`` when ``s >= 0``, else
+right arithmetically by ``-s``. If the shifted term does not fit in 96
+bits it is saturated to the 96-bit limit of its sign, and so is any sum
+that leaves the range; both set the dot saturation status. Without
+saturation the sum does not depend on the order of the terms, so the
+chip-wide sum of 16 clusters does not either.
+
+Iteration and passes
+--------------------
+
+A solve runs ITERATIONS CG iterations on fields x, r and p that were
+loaded beforehand (r and p hold ``b - A x``). An iteration is four
+passes; the array advances one beat per cycle unless it stalls.
+
+==========  =================================  ==========  =======  ===============
+pass        work                               reads       writes   beats
+==========  =================================  ==========  =======  ===============
+inner hop   t = D p on odd sites               p, halo     t        128 x 48 + 43
+outer hop   q = 4m^2 p - D t on even sites     t, p, halo  q        128 x 51 + 45
+update      x' = x + alpha p, r' = r - alpha q x, p, r, q  x, r     1,024 x 18 / N
+direction   p' = r + beta p                    r, p        p        1,024 x 6 / N
+==========  =================================  ==========  =======  ===============
+
+After the outer pass the cluster sends its partial ``p . q`` on the
+reduction port and waits for alpha; after the update pass it sends
+``r' . r'`` and waits for beta. With N = 3 the four passes take 20,952
+beats. The pass transitions, the halo start of each hop pass and stalls
+must fit in the remaining 548 cycles of the 21,500-cycle goal.
+
+Hop order
+~~~~~~~~~
+
+A site's hops are taken in this order (hop 16 only in the outer pass):
+
+======  =========  ========  =========
+hop     direction  distance  link
+======  =========  ========  =========
+0, 1    +x, -x     1         fat
+2, 3    +y, -y     1         fat
+4, 5    +z, -z     1         fat
+6, 7    +t, -t     1         fat
+8, 9    +x, -x     3         long
+10, 11  +y, -y     3         long
+12, 13  +z, -z     3         long
+14, 15  +t, -t     3         long
+16      mass       0         none
+======  =========  ========  =========
+
+Hop ``h`` has direction ``mu = (h >> 1) mod 4``, is backward when ``h``
+is odd, and has distance 3 when ``h >= 8``. Each hop is three beats, one
+a link column ``j`` = 0, 1, 2.
+
+Site order and stagger
+~~~~~~~~~~~~~~~~~~~~~~
+
+Tile ``k`` (0 to 7) takes the sites with word index ``w = 8n + k`` for
+``n`` = 0 to 127, in that order. In a hop pass its beat ``j`` of hop
+``h`` of site ``n`` is array beat::
+
+    b = off[k] + L * n + 3h + j
+
+with ``L`` = 48 in the inner pass and 51 in the outer pass, and the
+offsets:
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+pass   0   1   2   3   4   5   6   7
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+inner  0   7   14  18  25  32  36  43
+outer  0   7   14  19  25  32  38  45
+=====  ==  ==  ==  ==  ==  ==  ==  ==
+
+Hop starts then fall on the three beats of a hop as 3, 3 and 2 tiles
+(inner) and 2, 3 and 3 (outer), so the neighbor reads of one beat are at
+most three. A pass has ``128 L + off[7]`` array beats. Beats of a tile
+before its offset or after its last site, and the three beats of each
+mass hop, are idle in that tile's link slot.
+
+Neighbor requests
+~~~~~~~~~~~~~~~~~
+
+Each hop needs one neighbor word, a request. The requests of a pass are
+ordered by the array beat at which their hop starts, then by tile. A
+request's neighbor is the site at distance 1 or 3 along the hop's
+direction. Where that site lies outside the lattice the request is
+off-node: its word comes from the neighbor cluster over halo_in. The
+mass hop's request is the site's own p word.
+
+Off-node requests are numbered from 0 in request order within each pass
+(5,120 per hop pass). For each of them the cluster sends on halo_out its
+own word at the wrapped site (the coordinate modulo the lattice extent),
+which by translation symmetry is the word that its neighbor across the
+opposite face needs for the same request. The chip's halo network
+delivers the words to halo_in in request order. halo_out runs at most
+HALO_DEPTH (32) requests ahead of the array's consumption and is never
+held by an array stall, so a ring of clusters cannot deadlock. A site
+repeated by the short t extent is sent again for each request.
+
+The throughput goal holds for a halo round trip of up to 24 cycles,
+counted from the halo_out handshake of a word to its halo_in handshake
+at the receiving cluster. The workload test runs its loopback at that
+latency.
+
+Stalls
+~~~~~~
+
+The array stalls (no tile receives a beat, and the array beat does not
+advance) when the next link word has not arrived, or when a tile whose
+hop starts in this beat does not hold that hop's neighbor word. A stall
+never loses data. The feeder serves requests in request order, at most
+one per bank per cycle, with halo_out reads taking a bank that the
+gather leaves free. The reference model counts the stall beats of each
+pass under this rule.
+
+Tile
+----
+
+A tile takes one beat per cycle while ``beat_valid`` is high and
+accumulates a site's hops back to back. It has no backpressure and holds
+no SRAM. Every tile input and output is registered at the tile's edge.
+
+=========  ==============================================================
+stage      content
+=========  ==============================================================
+input      beat registers at the pins: column, component, exponent, controls
+multiply   12 signed 16 x 16 multipliers, two cycles
+align      conjugate select and sums, negation, right shift by ``R - e``
+accumulate six 40-bit accumulators and ``R``, closed in one cycle
+normalize  leading-one search, shift, rounding, exponent, saturation (2 cycles)
+output     registered site word, status and ``result_valid``
+=========  ==============================================================
+
+The running exponent is updated on the first beat of each hop, one stage
+ahead of the accumulators, and the accumulator shift for a larger
+exponent is computed there, so the accumulate stage holds only a shift
+and an add. On the first beat of a site the accumulators are loaded with
+the term instead of adding it. The last beat of a site hands the six sums
+and ``R`` to the normalize stage.
+
+From the cycle in which the last beat of a site is at the tile's pins to
+the cycle in which its result is at the tile's pins is 8 cycles.
+
+Top
+---
+
+=============  ======================  =====================================================
+unit           module                  job
+=============  ======================  =====================================================
+feeder         ``hisq_feeder``         link skid buffer, per-tile link slots, neighbor gather,
+                                       neighbor buffers, halo_in FIFO, halo_out reads, beat issue
+sequencer      ``hisq_sequencer``      lattice order, stagger, request order, pass and iteration
+                                       control, field load and store
+vector unit    ``hisq_vector_unit``    N multipliers, update and direction arithmetic, dot sum,
+                                       reduction port
+register port  ``hisq_register_port``  register access on cfg_clk, command and status crossings
+=============  ======================  =====================================================
+
+Feeder
+~~~~~~
+
+The link skid buffer holds two 768-bit words at the south edge. Each
+array beat takes one word; slot ``k`` (bits ``96k + 95`` to ``96k``)
+goes to tile ``k`` through a 96-bit slot register beside the tile.
+
+Each tile has a hop register, which holds the word of its current hop
+and gives one component a beat, and a neighbor buffer of two places for
+the words of its next hops. A request takes a place in its tile's buffer
+when it is served, and gives it back when its word moves into the hop
+register at the first beat of its hop.
+
+In each cycle the gather serves the longest run of pending requests,
+taken in request order, in which every request's tile has a free place
+and receives no other word in that cycle, no two requests read one bank
+of a field, at most two take halo_in words, every halo_in word taken has
+arrived, and at most four requests are served in all. A request served
+in cycle ``c`` is read by the SRAM at the end of ``c`` (or leaves the
+halo_in FIFO), is registered on the logic strip at the end of ``c + 1``
+and is written into the buffer at the end of ``c + 2``, so that its hop
+can start in cycle ``c + 3``. With no stall, a request can thus be
+served in any of the four cycles from the start of the hop two before
+its own to three cycles before its own.
+
+The array advances in a cycle when the skid buffer holds the next link
+word and every tile whose hop starts at this beat holds that hop's word;
+otherwise the whole array stalls for the cycle.
+
+An off-node request takes the head of the halo_in FIFO and checks its
+tag; a mismatch sets the sticky halo tag error and the word is used as
+it is. The halo_in FIFO holds HALO_DEPTH (32) words. halo_out runs its
+own enumeration of the off-node requests, in order, and reads their
+words from the banks that the gather leaves free in that cycle, one per
+cycle, while it is fewer than HALO_DEPTH requests ahead of the gather's
+use of halo_in words and its output register is free. In the outer pass
+the mass hop's request reads the site's own p word from the p banks; the
+same word is pushed into the vector unit's p FIFO for ``p . q``.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer runs the commands of the register port. A solve runs the
+four passes of each iteration in turn. A hop pass starts once every
+write of the pass before it has reached its SRAM. Between passes the
+sequencer waits for the reduction handshakes. A load writes the 1,024
+words that arrive on halo_in into the chosen field in word order; a
+store reads the chosen field in word order and sends it on halo_out.
+
+In the vector passes, word ``w`` of every operand is read in one cycle
+and written back a fixed number of cycles later. Reads take the first
+cycle of each site's slot of ``ceil(18 / N)`` (update) or ``ceil(6 / N)``
+(direction) cycles and writes a later cycle of a slot, so that a read
+and a write never meet on one bank.
+
+Vector unit
+~~~~~~~~~~~
+
+``VECTOR_MULTIPLIERS`` (N, 2 to 6) signed 16 x 16 multipliers serve all
+products of the vector passes and of ``p . q``. The two terms of each
+component are aligned and summed in 40 bits and renormalized by the same
+rules as a tile. The 96-bit dot sum closes in one cycle. In the outer
+pass, the p word of each site is read for its mass hop and held in a
+FIFO of eight words beside the vector unit until the site's q arrives;
+both feed ``p . q``. A dot sum is cleared at the start of the pass that
+makes it and sent on red_sum when the pass ends.
+
+Outer-pass latency
+~~~~~~~~~~~~~~~~~~
+
+From the cycle in which the last tile takes its last outer-pass beat to
+red_sum_valid with the complete ``p . q`` is at most 18 cycles:
+
+===============================================  ======
+segment                                          cycles
+===============================================  ======
+tile, pin to pin                                 8
+result register and transfer to the vector unit  2
+products of the last site (6 at N = 3), shift    3
+dot add and red_sum register                     2
+margin                                           3
+===============================================  ======
+
+Register port
+~~~~~~~~~~~~~
+
+The configuration registers live on cfg_clk and survive a core reset.
+Commands and status reads cross to the core by a four-phase handshake: a
+request level with its data held stable, synchronized into clk, and an
+acknowledge level with its response held stable, synchronized back. The
+core takes a copy of MASS, DOT_POINT and ITERATIONS when it accepts a
+command and keeps it until the next accepted command; while the request
+is high the host can write no register, so the copy is stable. A command
+that arrives while the core is busy is refused and sets a sticky status
+bit, so commands are idempotent.
+
+Clocks, resets and modes
+------------------------
+
+==========  ============================================  ===========================
+name        kind                                          value
+==========  ============================================  ===========================
+clk         core clock                                    1.176 ns (func), 10 ns (shift)
+cfg_clk     configuration clock, asynchronous to clk     5.0 ns (func), 10 ns (shift)
+rst_n       core reset, active low, asynchronous at pin  synchronized in the top
+cfg_rst_n   configuration reset, active low              synchronized on cfg_clk
+scan_en     scan enable                                   0 in func, 1 in shift
+==========  ============================================  ===========================
+
+Setup is checked at SS (0.63 V, 100 C) with 35 ps of uncertainty and
+hold at SS and FF with 8 ps, with 5% on-chip variation.
+
+Resets
+~~~~~~
+
+Every flop is a scan flop without asynchronous reset. ``rst_n`` passes a
+two-stage synchronizer on clk; the top registers the result once more and
+drives each tile's ``rst`` from its own register. ``cfg_rst_n`` passes a
+two-stage synchronizer on cfg_clk. The cfg side also synchronizes
+``rst_n`` itself, so it sees a core reset without waiting on the core.
+
+A core reset alone stops any command, returns the core to idle, clears
+the core's copy of the configuration and its status, and leaves the
+configuration registers and the SRAM contents as they are. While it is
+in reset the core accepts nothing: all ready outputs are low and all
+valid outputs are low. After it ends, the core drains: link_ready and
+halo_in_ready are high and every word offered is taken and discarded,
+until the next accepted command ends the drain. A core that leaves reset
+ignores a command request that is already high until it has seen it low.
+The cfg side sets the sticky status bit CORE_RESET, drops any request in
+flight and withholds reg_ack until the core is out of reset, then
+repeats the request.
+
+A configuration reset alone returns the registers to their reset values
+and drops the cfg side of the handshake; the core finishes any command
+with the copy it took. A register access in flight is lost, and a
+command repeated after the reset is refused if the core is still busy.
+
+``rst_n`` must be held low for at least 32 clk cycles. The cfg side must
+sample it low at least twice in a row past a metastable sample, which
+needs three cfg_clk periods (15 ns, 12.8 clk cycles at 850 MHz); the core
+needs five clk cycles for its synchronizer, its reset register and the
+tile's reset register. 32 cycles cover both with margin, and cover the
+shift-mode clocks, where the periods are equal. ``cfg_rst_n`` must be
+held low for at least 8 cfg_clk cycles: two for its synchronizer, and
+six for the core's acknowledge of a dropped request to fall and be seen
+low (two clk cycles in, a register, and two cfg_clk cycles back), after
+which the cfg side is idle.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is replaced by a scan flop after the floorplan and stitched
+by location after the first global placement. A tile has two chains. The
+cluster has 16 chains on clk, chain ``i`` holding a share of the top's
+flops followed by chain ``i mod 2`` of tile ``i / 2``, and one chain on
+cfg_clk. No chain ends on a synchronizer's first stage. Clock gates are
+``ICGx*`` cells behind the wrapper ``clock_gate``, with their test enable
+on scan_en, and gate every register group that has an enable.
+Synchronizers are behind the wrapper ``sync_cell``.

@@ -1,0 +1,29 @@
+# HISQ hop tile, a hardened partition instantiated eight times in hisq_cluster.
+# Port budgets of a partition follow the cluster's and stand in the project's own configuration.
+kind = "block"
+kit = "asap7"
+cells = 52000                     # twice the planned 26,000 cells, as a ceiling
+
+[limits]
+ir_drop_pct = 0.5                 # the tile's share of the 2% per rail; the cluster takes 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock, functional mode: 850 MHz at SS, 0.63 V, 100 C
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.176
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+
+# hold 8 ps, setup 35 ps, in every mode
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.035]
