@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each row is a
+fault that they showed with a failing case, the fix now in the
+specification, and the test or run that covers it. A second reading of
+the plan against the requirements gave rows C1 to C5. No requirement
+was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 35
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one sign rule in both hop passes, ``q = m^2 p - D^+ D p`` and
+       ``p . q`` is about ``(m^2 - 8) |p|^2 < 0``, so alpha is negative and
+       CG diverges.
+     - serious
+     - The outer pass negates every link hop; the mass hop stays
+       positive, so ``q = 4m^2 p - D_eo D_oe p``.
+     - Model unit tests of anti-Hermiticity and of ``p . q > 0`` on random
+       fields; bench run ``workload`` (|r|^2 falls over two iterations,
+       all fields bit-exact).
+   * - R2
+     - At am = 0.002, 4m^2 is 0.26 LSB of Q2.14 and stores as 0.
+     - serious
+     - 4m^2 is a scalar (16-bit mantissa, 8-bit exponent); its exponent is
+       added to p's on the mass hop.
+     - Bench run ``light_mass``; model unit test of the mass hop.
+   * - R3
+     - Offsets of 6k put all hop starts on one beat of three, with about
+       2,048 stall beats and 22,900 cycles an iteration.
+     - serious
+     - Offsets 0, 7, 14, 18, 25, 32, 36, 43 (inner) and 0, 7, 14, 19,
+       25, 32, 38, 45 (outer); two-place neighbor buffers and the
+       feeder rule of the specification.
+     - Model stall count per pass; bench figure ``iteration_cycles``
+       against 21,500.
+   * - R4
+     - One halo_in FIFO deadlocks when words needed late fill it, and a
+       ring of clusters stops if halo_out waits on the array.
+     - serious
+     - One halo_out word per off-node request in request order, up to
+       32 requests ahead and never held by an array stall; tags with
+       face and index; sticky tag error.
+     - Bench runs ``workload`` and ``stalls`` (loopback with per-face
+       random delays, halo_out stalled while halo_in waits) and
+       ``tag_error``.
+   * - R5
+     - A core reset after a write lets reg_ack reach cfg_clk before the
+       cfg side sees the reset; a cfg reset between execution and
+       acknowledge makes the host start a load twice.
+     - serious
+     - Registers on cfg_clk, copied by the core at each accepted
+       command; the cfg side synchronizes rst_n itself; idempotent
+       commands; the core ignores a request level that is high at its
+       reset release; minimum reset lengths of 32 clk and 8 cfg_clk
+       cycles.
+     - Bench reset runs: each reset alone in mid-traffic, both together,
+       at minimum length, in each cycle of a register transfer, an access
+       in the first cycle after each reset; the random-start run.
+   * - R6
+     - A densely packed link stream puts tile 0 three columns behind
+       during its mass hop, and the array stalls for ever.
+     - moderate
+     - Each tile's slot is idle during its mass hop; the interface lists
+       the slot layout of every beat.
+     - Bench link driver built from the interface's slot layout; run
+       ``stalls`` with link_valid gaps.
+   * - R7
+     - Negating 0x8000 gives 0x8000, so a backward hop keeps the wrong
+       sign of an entry of -2.0.
+     - minor
+     - Conjugation as the sums ``ac + bd`` and ``ad - bc`` in 33 bits.
+     - Case ``extremes`` (link mode 1, -2.0 entries on backward hops);
+       model unit test.
+   * - R8
+     - 65,535 shifted right by one rounds to 32,768, which wraps to
+       -32,768.
+     - moderate
+     - The shift is chosen from the rounded magnitude, one place further
+       when rounding would carry, in tile, vector unit and model alike.
+     - Case ``extremes``; model unit test of the carry.
+   * - R9
+     - A point source gives about 1,000 all-zero sites; the leading-one
+       search finds nothing and the overflow status fires on every
+       solve.
+     - moderate
+     - Zero is six zero mantissas with exponent -128 and no status;
+       nonzero underflow flushes under its own status bit.
+     - Case ``point_source``; case ``extremes`` at exponents near 127
+       and -128 with the expected status bits.
+   * - R10
+     - One source point per bump at 50 um reads about 2.4% of drop,
+       over the cluster's 1.5%.
+     - moderate
+     - Bumps at 50 um or less per rail, each fed as several points on
+       the M9 straps under a 16-um pad.
+     - Sign-off ir at both levels and the flat sum of the two drops (not
+       run yet).
+   * - R11
+     - The halo and reduction pins sit 84 um from the nearest rows, so
+       their ports cannot be registered at the pins.
+     - minor
+     - Their registers stand on the north edge of the logic strip; the
+       crossing is counted in their budgets.
+     - Sign-off timing of those ports; the floorplan check (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 35
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Zero sites written with exponent 0 raise the running exponent, so
+       a neighbor with exponent -40 is shifted out of the hop sum and the
+       site reads zero with no status.
+     - serious
+     - Zero words carry exponent -128, and a zero operand enters the
+       alignment with exponent -256, so it never raises the running
+       exponent.
+     - Case ``point_source`` (a nonzero neighbor at a low exponent among
+       zero sites); model unit test.
+   * - C2
+     - A look-ahead of 16 requests covers about 19 beats of halo latency;
+       at 21 the iteration exceeds 21,500 cycles, and the plan states no
+       latency.
+     - serious
+     - The specification states the largest round trip (24 cycles) at
+       which the goal holds and sizes the look-ahead and the halo_in
+       FIFO at 32 words.
+     - Model stall count against latency; bench ``workload`` at a
+       loopback latency of 24 cycles.
+   * - C3
+     - A configuration update toggle that a reset of one domain returns
+       to 0 creates or loses updates, depending on the parity of earlier
+       writes.
+     - serious
+     - No toggle: the core copies the configuration at each accepted
+       command, while the request holds the registers stable.
+     - Bench reset runs with a configuration reset during a solve after
+       one and after two MASS writes.
+   * - C4
+     - After a core reset the fabric still offers a stale link beat,
+       which a new solve takes as beat 0 with no error.
+     - serious
+     - After a core reset the cluster drains the link and halo_in
+       streams until a command is accepted.
+     - Bench core-reset run: stale words are taken and discarded, and the
+       next solve is bit-exact.
+   * - C5
+     - The mass hop's exponent sum (-120 - 18 = -138) wraps in an 8-bit
+       exponent input to +118 and shifts every link hop out.
+     - serious
+     - The tile's operand exponent and running exponent are nine bits
+       signed; the range rules act only at renormalization.
+     - Case ``light_mass`` with p exponents near -120; model unit test of
+       a mass hop below -128.
