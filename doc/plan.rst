@@ -61,7 +61,8 @@ Vector word
 Zero word
    A word whose six mantissas are zero carries exponent -128. Every
    result that is zero is written this way, and loaded fields must follow
-   the same rule.
+   the same rule. A nonzero word may also carry exponent -128; the
+   mantissas tell the two apart.
 
 Link entry
    A complex Q2.14 number, two 16-bit two's-complement integers with the
@@ -120,9 +121,10 @@ turned into a vector word as follows.
    (only positive values can), ``k`` is increased by one and all six are
    rounded again from ``A``. The second rounding always fits.
 5. The exponent is ``e = R - 14 + k``.
-6. If ``e > 127`` the word saturates: positive mantissas become 32,767,
-   negative ones -32,768, zeros stay zero, the exponent is 127, and the
-   overflow status is set.
+6. If ``e > 127`` the word saturates: mantissas that rounded positive
+   become 32,767, those that rounded negative -32,768, those that rounded
+   to zero stay zero, the exponent is 127, and the overflow status is
+   set.
 7. If ``e < -128`` the word is flushed to the zero word and the underflow
    status is set.
 
@@ -335,7 +337,9 @@ The running exponent is updated on the first beat of each hop, one stage
 ahead of the accumulators, and the accumulator shift for a larger
 exponent is computed there, so the accumulate stage holds only a shift
 and an add. On the first beat of a site the accumulators are loaded with
-the term instead of adding it. The last beat of a site hands the six sums
+the term instead of adding it, and ``R`` is set to the hop's operand
+exponent; a site's first beat always starts a hop. The operand exponent
+is the same on the three beats of a hop. The last beat of a site hands the six sums
 and ``R`` to the normalize stage.
 
 From the cycle in which the last beat of a site is at the tile's pins to

@@ -1,0 +1,73 @@
+HISQ cluster integration notes
+==============================
+
+These notes list what the chip must provide around each of its 16
+``hisq_cluster`` instances. Ports, registers and protocols are specified
+in *HISQ cluster interface*.
+
+Views
+-----
+
+=========================  =================================================
+view                       content
+=========================  =================================================
+GDS                        the cluster with its tiles and SRAMs merged
+LEF                        abstract with pins, obstructions up to M7, and the
+                           supply straps on M8 and M9
+Liberty                    SS (0.63 V, 100 C) and FF timing models
+netlist                    the final Verilog netlist of the cluster and tile
+SPEF                       parasitics of the cluster and of the tile
+SDC                        functional and scan-shift constraints
+=========================  =================================================
+
+Clocks and resets
+-----------------
+
+clk enters in the middle of the south edge and cfg_clk on the west edge.
+The two clocks are asynchronous. In scan shift both run at 100 MHz.
+rst_n must be held low for at least 32 clk cycles and cfg_rst_n for at
+least 8 cfg_clk cycles, with the clocks running. Either reset may be
+applied alone; a core reset leaves the configuration registers and the
+SRAM contents unchanged.
+
+After a core reset the cluster takes and discards link and halo_in words
+until it accepts a command. The link fabric and the halo network must
+be stopped before that command and restarted after it, from the first
+word of the new work.
+
+Link fabric
+-----------
+
+The fabric supplies 12,760 link words an iteration in the slot layout of
+the interface, with idle slots for tiles that have not started or have
+finished and for each outer-pass mass hop. The fabric is far from the
+cluster, so link_valid and link_data are budgeted at 600 ps on both
+sides of the south edge.
+
+Halo network
+------------
+
+Each hop pass sends 5,120 words on halo_out, each tagged with its face
+and its request index. The network delivers a word to the neighbor
+cluster across the opposite face of its tag (a word for a forward hop in
+direction mu goes to the cluster at ``-mu``), and merges the words of
+all faces into request order at halo_in. The throughput goal holds when
+every word arrives within 24 clk cycles of its halo_out handshake. The
+cluster accepts any halo_in word that answers a request already sent, so
+the network never waits on the array. Field loads and stores use the
+same ports in word order.
+
+Reduction tree
+--------------
+
+After the outer and update passes each cluster offers a 96-bit partial
+sum; the tree adds the 16 sums (the fixed binary point makes the total
+independent of the order), computes alpha or beta as described in the
+interface, and returns the scalar to every cluster. DOT_POINT must be
+set alike in all clusters.
+
+Power
+-----
+
+The cluster is supplied on M9 straps. The static drop limit of 2% per
+rail is shared as 0.5% in the tile and 1.5% in the cluster.
