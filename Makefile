@@ -1,0 +1,119 @@
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+STAMP = python3 scripts/stamp.py
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+TILE := hisq_tile
+TILE_DIR ?= build/tile
+TILE_RTL ?= $(call design_files,designs/$(TILE).json)
+TILE_SDC := constraints/$(TILE).sdc
+TILE_CONSTRAINTS := $(TILE_SDC) $(wildcard constraints/$(TILE)/*.sdc)
+TILE_SETTINGS := flow/settings/$(TILE)
+TILE_LIBERTY := $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+FLOW_COMMON := flow/load.tcl flow/procs.tcl $(TILE_CONSTRAINTS)
+
+export PLATFORM_DIR THREADS
+tile_layout = DESIGN=$(TILE) BUILD=$(TILE_DIR) SETTINGS=$(TILE_SETTINGS) SDC=$(TILE_SDC) SDC_MODE=layout
+
+.PHONY: FORCE ci tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-place-global tile-scan-stitch tile-place \
+	tile-ci tile-report tile-picture tile-views tile-check-floorplan tile-check-floorplan-fault tile-flow-faults tile-early tile-equiv
+
+ci: tile-ci tile-place tile-report tile-check-floorplan tile-check-floorplan-fault tile-flow-faults tile-early tile-equiv
+
+# synthesis
+$(TILE_DIR)/stamps/synth: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(SYNTH_TOOL) $(THREADS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(TILE_RTL)
+
+$(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/stamps/synth
+	@mkdir -p $(TILE_DIR)/logs
+	SYNTH_TOP=$(TILE) SYNTH_RESET=rst SYNTH_OUT=$(TILE_DIR)/synth SYNTH_RTL="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) SDC_MODE=layout \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	    $(SYNTHESIZE) > $(TILE_DIR)/logs/synth.log 2>&1 || { tail -n 30 $(TILE_DIR)/logs/synth.log; exit 1; }
+
+tile-synth: $(TILE_DIR)/synth/$(TILE).v
+
+# layout stages, each from the checkpoint before it
+# $(call tile-stage,NAME,OUTPUT,INPUT CHECKPOINT,FILES)
+define tile-stage
+$(TILE_DIR)/stamps/$(1): $(if $(3),$(TILE_DIR)/$(3).odb,$(TILE_DIR)/synth/$(TILE).v) $(4) $(FLOW_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS)
+
+$(TILE_DIR)/$(2).odb: $(TILE_DIR)/stamps/$(1)
+	@mkdir -p $(TILE_DIR)/logs
+	$$(tile_layout) STAGE_INPUT=$(3) $$(LAYOUT) flow/$(1).tcl > $(TILE_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -n 30 $(TILE_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call tile-stage,floorplan,1_floorplan,,flow/floorplan.tcl $(TILE_SETTINGS)/floorplan.tcl $(TILE_SETTINGS)/scan.tcl))
+$(eval $(call tile-stage,power_grid,2_power_grid,1_floorplan,flow/power_grid.tcl $(TILE_SETTINGS)/power_grid.tcl))
+$(eval $(call tile-stage,scan_swap,3_scan_swap,2_power_grid,flow/scan_swap.tcl $(TILE_SETTINGS)/scan.tcl))
+$(eval $(call tile-stage,place_global,4_place_global,3_scan_swap,flow/place_global.tcl $(TILE_SETTINGS)/place.tcl))
+$(eval $(call tile-stage,scan_stitch,5_scan_stitch,4_place_global,flow/scan_stitch.tcl $(TILE_SETTINGS)/scan.tcl))
+$(eval $(call tile-stage,place_detail,6_place,5_scan_stitch,flow/place_detail.tcl $(TILE_SETTINGS)/place.tcl $(TILE_SETTINGS)/floorplan.tcl))
+
+tile-floorplan: $(TILE_DIR)/1_floorplan.odb
+tile-power-grid: $(TILE_DIR)/2_power_grid.odb
+tile-scan-swap: $(TILE_DIR)/3_scan_swap.odb
+tile-place-global: $(TILE_DIR)/4_place_global.odb
+tile-scan-stitch: $(TILE_DIR)/5_scan_stitch.odb
+tile-place: $(TILE_DIR)/6_place.odb
+tile-ci: tile-scan-stitch
+
+# timing, cells and utilization of the placed tile, in each mode
+tile-report: $(TILE_DIR)/6_place.odb
+	@mkdir -p $(TILE_DIR)/logs
+	for mode in func shift layout; do \
+	    $(tile_layout) SDC_MODE=$$mode STAGE_INPUT=6_place STAGE_HOOK=$(REPORT_HOOK) $(LAYOUT) flow/report.tcl \
+	        > $(TILE_DIR)/logs/report_$$mode.log 2>&1 || { tail -n 30 $(TILE_DIR)/logs/report_$$mode.log; exit 1; }; \
+	done
+	cat $(TILE_DIR)/reports/6_place/func/summary.rpt
+
+tile-picture: $(TILE_DIR)/6_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/6_place.def PICTURE=$(TILE_DIR)/6_place.png \
+	    openroad -no_init -exit flow/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+
+# abstract and timing views for the cluster, one corner a session
+tile-views: $(TILE_DIR)/6_place.odb
+	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/logs
+	for corner in SS FF; do \
+	    $(tile_layout) SDC_MODE=func SDC_VIEWS=1 CORNER=$$corner STAGE_INPUT=6_place $(LAYOUT) flow/views.tcl \
+	        > $(TILE_DIR)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(TILE_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# floorplan and scan targets, and the bad case that the check must refuse
+tile-check-floorplan: $(TILE_DIR)/6_place.odb
+	FLOORPLAN_DEF=$(TILE_DIR)/3_scan_swap.def PLACED_DEF=$(TILE_DIR)/6_place.def SETTINGS=$(TILE_SETTINGS) \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(TILE_DIR)/logs/check_floorplan.log 2>&1 \
+	    || { grep -E "^FAIL|^Error" $(TILE_DIR)/logs/check_floorplan.log; exit 1; }
+	grep -E "^pass|^check_floorplan" $(TILE_DIR)/logs/check_floorplan.log
+
+tile-check-floorplan-fault:
+	@mkdir -p $(TILE_DIR)/logs
+	! FLOORPLAN_DEF=tests/cases/floorplan_fault/hisq_tile.def PLACED_DEF=tests/cases/floorplan_fault/hisq_tile.def \
+	    SETTINGS=tests/cases/floorplan_fault/settings openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(TILE_DIR)/logs/check_floorplan_fault.log 2>&1
+	grep -E "^FAIL|^check_floorplan: [0-9]+ faults" $(TILE_DIR)/logs/check_floorplan_fault.log
+
+# the flow's own checks, each on a deliberate fault
+tile-flow-faults: $(TILE_DIR)/4_place_global.odb
+	@rm -rf $(TILE_DIR)/faults && mkdir -p $(TILE_DIR)/faults
+	cp $(TILE_DIR)/4_place_global.odb $(TILE_DIR)/faults/
+	for fault in unmatched:"constraints: .WARNING STA-0366" unconstrained:"constraints leave paths untimed"; do \
+	    case=$${fault%%:*}; \
+	    ! $(tile_layout) BUILD=$(TILE_DIR)/faults SDC=tests/cases/flow_faults/$$case.sdc STAGE_INPUT=4_place_global \
+	        $(LAYOUT) flow/scan_stitch.tcl > $(TILE_DIR)/faults/$$case.log 2>&1 || exit 1; \
+	    grep -E "$${fault#*:}" $(TILE_DIR)/faults/$$case.log || exit 1; \
+	done
+	$(tile_layout) BUILD=$(TILE_DIR)/faults STAGE_INPUT=4_place_global $(LAYOUT) tests/cases/flow_faults/supply_and_macro.tcl \
+	    > $(TILE_DIR)/faults/supply_and_macro.log 2>&1
+	grep caught $(TILE_DIR)/faults/supply_and_macro.log
+
+# constraints and taps before routing
+tile-early: $(TILE_DIR)/6_place.odb
+	$(PIN) signoff run signoff/$(TILE).toml --early $(TILE_DIR)/6_place.def --out build/signoff_early_tile
+
+tile-equiv: $(TILE_DIR)/6_place.odb
+	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/6_place.v,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv,$(TILE_LIBERTY))

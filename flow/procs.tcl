@@ -1,0 +1,86 @@
+# constraints cover every endpoint and input
+proc check_constraints {} {
+    with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks }
+    if {[string trim $report] ne ""} {
+        puts $report
+        error "constraints leave paths untimed"
+    }
+}
+
+# supply pins of every instance on a supply net
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [$iterm getSigType]} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+    }
+}
+
+# macros fixed, on the site grid, inside the core and apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set faults {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$macro getPlacementStatus] ne "FIRM" && [$macro getPlacementStatus] ne "LOCKED" && [$macro getPlacementStatus] ne "FIXED"} {
+            lappend faults "[$macro getName] not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "[$macro getName] outside the core"
+        }
+        if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+            lappend faults "[$macro getName] off the site grid"
+        }
+        foreach other $macros {
+            if {$other eq $macro || [$other getName] < [$macro getName]} continue
+            if {[[$other getBBox] overlaps $box]} {
+                lappend faults "[$macro getName] overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "illegal macros: [join $faults {, }]"
+    }
+    return [llength $macros]
+}
+
+# cells by kind and threshold voltage, taps and fill apart
+proc report_cell_mix {file} {
+    set counts {}
+    set flavors {}
+    set physical 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            incr physical
+            continue
+        }
+        regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind flavor
+        dict incr counts $kind,$flavor
+        dict incr flavors $flavor
+    }
+    set total [tcl::mathop::+ {*}[dict values $flavors]]
+    set channel [open $file w]
+    puts $channel [format "%-24s %8s %8s %8s" cell RVT LVT SLVT]
+    foreach kind [lsort -unique [lmap key [dict keys $counts] { lindex [split $key ,] 0 }]] {
+        puts $channel [format "%-24s %8s %8s %8s" $kind {*}[lmap flavor {R L SL} { expr {[dict exists $counts $kind,$flavor] ? [dict get $counts $kind,$flavor] : ""} }]]
+    }
+    puts $channel ""
+    foreach flavor {R L SL} name {RVT LVT SLVT} {
+        set count [expr {[dict exists $flavors $flavor] ? [dict get $flavors $flavor] : 0}]
+        puts $channel [format "%-5s %7d %5.1f%%" $name $count [expr {100.0 * $count / $total}]]
+    }
+    puts $channel [format "%-5s %7d" cells $total]
+    puts $channel [format "%-5s %7d" taps $physical]
+    close $channel
+}

@@ -1,0 +1,1 @@
+set supply_pin_layer M7
