@@ -310,10 +310,10 @@ Stalls
 The array stalls (no tile receives a beat, and the array beat does not
 advance) when the next link word has not arrived, or when a tile whose
 hop starts in this beat does not hold that hop's neighbor word. A stall
-never loses data. The feeder serves requests in request order, at most
-one per bank per cycle, with halo_out reads taking a bank that the
-gather leaves free. The reference model counts the stall beats of each
-pass under this rule.
+never loses data. The reference model counts the stall beats of each
+pass under the feeder rule below: about 140 an iteration at a halo round
+trip of 24 cycles, none on the lattice's interior, for an estimated
+21,290 cycles an iteration.
 
 Tile
 ----
@@ -373,11 +373,24 @@ the words of its next hops. A request takes a place in its tile's buffer
 when it is served, and gives it back when its word moves into the hop
 register at the first beat of its hop.
 
-In each cycle the gather serves the longest run of pending requests,
-taken in request order, in which every request's tile has a free place
-and receives no other word in that cycle, no two requests read one bank
-of a field, at most two take halo_in words, every halo_in word taken has
-arrived, and at most four requests are served in all. A request served
+In each cycle halo_out chooses first. It reads the word of its next
+off-node request, in request order, when fewer than HALO_DEPTH of its
+words were still untaken by the gather at the end of the previous cycle
+and its output register is free; the bank that it reads is busy for the
+gather in that cycle. The gather then looks at the first eight pending
+requests in request order. It serves each request whose tile has a free
+place and receives no other word in the cycle, and whose bank is not yet
+read in the cycle. An off-node request is served only if its halo_in
+word has arrived and it is at most the second halo_in word taken in the
+cycle. A request that fails only because its bank is read is passed
+over, and the gather goes on with the next one. The gather stops at the
+first request that fails for any other reason, at a request of a tile
+whose earlier request it passed over in the cycle, after the eighth
+pending request, or when four requests are served. Each tile's requests
+and the off-node requests are therefore served in request order, and
+halo_in words leave the FIFO in order.
+
+A request served
 in cycle ``c`` is read by the SRAM at the end of ``c`` (or leaves the
 halo_in FIFO), is registered on the logic strip at the end of ``c + 1``
 and is written into the buffer at the end of ``c + 2``, so that its hop
@@ -391,11 +404,7 @@ otherwise the whole array stalls for the cycle.
 
 An off-node request takes the head of the halo_in FIFO and checks its
 tag; a mismatch sets the sticky halo tag error and the word is used as
-it is. The halo_in FIFO holds HALO_DEPTH (32) words. halo_out runs its
-own enumeration of the off-node requests, in order, and reads their
-words from the banks that the gather leaves free in that cycle, one per
-cycle, while it is fewer than HALO_DEPTH requests ahead of the gather's
-use of halo_in words and its output register is free. In the outer pass
+it is. The halo_in FIFO holds HALO_DEPTH (32) words. In the outer pass
 the mass hop's request reads the site's own p word from the p banks; the
 same word is pushed into the vector unit's p FIFO for ``p . q``.
 

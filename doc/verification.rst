@@ -109,28 +109,30 @@ which the array does not advance, less the three cycles of the start.
 
 The iteration estimate adds the beats of the four passes at N = 3
 (20,952), the stalls of the two hop passes and 50 cycles a pass for the
-transitions. Under the specification's rule:
+transitions. Under the specification's rule (halo_out first, a gather
+window of eight requests):
 
 ==================  ============  ============  ================
 lattice             inner stalls  outer stalls  iteration cycles
 ==================  ============  ============  ================
-interior only       1,008         2             22,162
-L = 0               1,660         1,319         24,131
-L = 8               1,958         1,323         24,433
-L = 16              1,709         1,325         24,186
-L = 24              1,723         1,253         24,128
-L = 32              1,803         1,365         24,320
-L = 48              2,590         2,149         25,891
+interior only       0             0             21,152
+L = 0               70            11            21,233
+L = 8               70            18            21,240
+L = 16              78            26            21,256
+L = 24              100           38            21,290
+L = 32              295           162           21,609
+L = 48              2,128         1,776         25,056
 ==================  ============  ============  ================
 
-On the real lattice most stalls wait for a halo word. halo_out reads
-one word a cycle, in request order, and only from a bank that the
-gather leaves free. At L = 24 its bank is taken in about a third of the
-cycles, so it delivers well under the 0.83 words a beat that the pass
-needs and falls behind for the whole pass, at any latency. On the
-interior-only lattice the inner-pass stalls come from the gather
-stopping at the first bank conflict: the bank function puts 7 of a
-site's 16 neighbors on each of two banks.
+The first rule of the plan, a strictly in-order gather with halo_out on
+the banks that the gather left free, gave 24,128 cycles at L = 24
+(``--no-halo-first --gather-window 1``). halo_out then fell behind for
+the whole pass, because its bank was taken in about a third of the
+cycles, and the gather stopped at every bank conflict, because the bank
+function puts 7 of a site's 16 neighbors on each of two banks. No bank
+function of 2,152 cheap ones, and neither change alone, reached the
+goal; together the two reach it without a flop. Past L = 24 the margin
+goes quickly: 21,302 cycles at L = 25.
 
 Cases
 -----
@@ -167,3 +169,156 @@ components of q and the low bits of ``p . q``. A wrong mass path still
 shows there. In ``extremes`` the probe sites differ in at least three
 coordinates, so no hop sum sees two of them, and the only large term of
 ``p . q`` is the one at the overflowing site.
+
+Testbench
+---------
+
+The testbench ``hisq_cluster_tb`` drives the cluster at its ports alone
+and judges it by the specification and the interface document. The
+design stands once, as ``dut``, with its default parameters. The
+testbench reads the case files and writes no file. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL``, and every fault is printed as one line
+with the clk cycle, the port, and the expected and seen values.
+
+==================================  ================================================================
+file                                content
+==================================  ================================================================
+``tb/hisq_cluster_tb.sv``           clocks and resets, the runs, the port rules of each phase, the
+                                    watchdog and the throughput figure
+``tb/hisq_tb_pkg.sv``               register map, case files, lattice, link hash and slot layout,
+                                    request order of the off-node requests
+``tb/hisq_link_source.sv``          the link stream of a solve, and random words for the drain
+``tb/hisq_halo_agent.sv``           field loads and stores, the halo loopback and its checks
+``tb/hisq_reduction_agent.sv``      red_sum checks and the scalar answers
+``tb/hisq_register_host.sv``        the register host on cfg_clk and the acknowledge rules
+``tb/models/fakeram_256x128.sv``    the SRAM with a synchronous, registered read; a write replaces
+                                    the word, and rd_out is unknown while ce_in is low
+``tb/run.f``                        the testbench files, in compile order
+``tb/models.f``                     the SRAM model, for runs outside sign-off
+==================================  ================================================================
+
+Stimulus
+~~~~~~~~
+
+clk runs at the period given by ``+period_ns`` (1.176 ns by default) and
+cfg_clk at 5.0 ns, with a phase that follows ``+seed``. Every run starts
+with both resets low, so that no output is judged before a reset has
+acted, and the random choices of a run follow ``+seed``.
+
+The link source builds each word of a solve from the slot layout of the
+interface and the link hash of the case, and fills the idle slots with
+random bits. It holds a word until it is taken and may leave gaps
+between words.
+
+The halo loopback takes every hop word from halo_out and hands it back
+on halo_in. Each word waits for the delay of its face, drawn from 1 to
+the case's halo latency at the start of each pass (in the stalls run,
+for each word), and the words of all faces are merged back into request
+order, as the chip's halo network does. Every halo_out tag is checked
+against the request order that the testbench derives from the site order
+and the stagger. The data is checked where the testbench knows the
+source field: p in the first inner pass and t in the last outer pass. A
+load sends the 1,024 words of the case with their field tags, and a
+store is compared word for word with the case's result.
+
+The reduction responder compares each red_sum with the case and answers
+with the case's scalar after a delay. red_scalar_ready may be high only
+between a red_sum handshake and the handshake of the scalar that it asks
+for.
+
+The register host holds a request until it samples reg_ack, and may
+present the next request in the cycle after it. A configuration reset
+ends its access, as it would end the host's own.
+
+Port rules
+~~~~~~~~~~
+
+The testbench keeps a phase that says what the core should be doing, and
+checks the valid and ready outputs at every clk edge:
+
+========  ========================================================================
+phase     rule
+========  ========================================================================
+reset     every valid and ready output low from the fifth clk edge after rst_n
+          falls until it rises
+release   halo_out_valid, red_sum_valid and red_scalar_ready low, and link_ready
+          and halo_in_ready high within 8 clk cycles of rst_n rising
+drain     link_ready and halo_in_ready high, the other three low, and every
+          offered word taken
+idle      all five low, so a link or halo word offered early waits
+load      link_ready, halo_out_valid, red_sum_valid and red_scalar_ready low
+store     link_ready, halo_in_ready, red_sum_valid and red_scalar_ready low
+solve     halo_in_ready high whenever a loopback word answers a request already
+          sent
+========  ========================================================================
+
+No valid or ready output may be unknown once the reset has acted, and a
+valid output must hold its word until it is taken. reg_ack must last one
+cycle, answer a request, stay low from the third cfg_clk edge after
+either reset pin falls, and come within 64 cfg_clk cycles while rst_n is
+high. The five and three edges allow for the synchronizer and the reset
+register between a pin and the logic that it resets.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``FIGURE iteration_cycles N`` counts the clk cycles from the first link
+handshake of one iteration to that of the next, less the round trips
+whose red_sum handshake falls between them, each from the red_sum
+handshake to the red_scalar handshake. The cluster may take the first
+words of a pass early, so a link source that runs ahead would have the
+next iteration's first word taken at the end of the outer pass, and the
+figure would leave out the vector passes. In the case runs the link
+source therefore offers the first word of each iteration only once the
+cluster has sent the first halo_out word of that iteration's inner pass,
+so the handshake marks the start of every iteration alike. The workload
+case has two iterations, which give one figure.
+
+Runs
+~~~~
+
+==============================  ==============  ====================================================  ==========
+run                             case            checks                                                review
+==============================  ==============  ====================================================  ==========
+``+test=workload``              workload        loads, a two-iteration solve at a loopback latency    R1, R3,
+                                                of 24, every red_sum, the five fields and STATUS bit  R4, C2
+                                                for bit, the throughput figure
+``+test=light_mass``            light_mass      the same flow                                         R2, C5
+``+test=point_source``          point_source    the same flow                                         R9, C1
+``+test=extremes``              extremes        the same flow, with status bits 12 to 8 set           R7, R8, R9
+``+test=wide_exponents``        wide_exponents  the same flow                                         R7
+``+test=stalls +seed=2``        extremes        gaps on link_valid and halo_in_valid, random          R4, R6
+                                                halo_out_ready and red_sum_ready, late and early
+                                                scalars, a delay for each loopback word, halo_out
+                                                held for 400 cycles while halo_in runs dry, the
+                                                first link word offered before SOLVE, register
+                                                writes during the solve
+``+test=core_reset +seed=3``    point_source    rst_n alone for 32 cycles in a load and in a solve,   R5, C4
+                                                the outputs in reset, the drain, an access in the
+                                                first cycle after, CORE_RESET, registers kept, rst_n
+                                                in each cycle of a STATUS read and of a RESUME, then
+                                                a bit-exact solve
+``+test=cfg_reset +seed=4``     light_mass      cfg_rst_n alone for 8 cycles in each cycle of a       R5, C3
+                                                COMMAND and of a STATUS access during a solve, after
+                                                one and after two MASS writes, an access in the
+                                                first cycle after, registers back to reset values, a
+                                                repeated SOLVE refused, the solve bit-exact; both
+                                                resets together in a load
+``+test=registers``             workload        ID, reset values, read and write fields, address      R5
+                                                bits 1 and 0, unlisted addresses, back-to-back
+                                                accesses, STATUS_CLEAR, codes 4 to 7 and fields 5 to
+                                                7 refused, commands refused while a load runs, words
+                                                offered while idle
+``+test=tag_error``             wide_exponents  a wrong tag in a load and in a hop pass sets          R4
+                                                TAG_ERROR, the next command clears it, and the word
+                                                is used as it is
+==============================  ==============  ====================================================  ==========
+
+The runs with the testbench in Verilator are::
+
+    verilator --binary --timing --threads 4 -Wno-fatal --top-module hisq_cluster_tb \
+        RTL_FILES -f tb/models.f -f tb/run.f --Mdir build/tb/obj -o hisq_cluster_tb
+    build/tb/obj/hisq_cluster_tb +test=workload +period_ns=1.176
+
+The same runs are made with the simulator in four states, and from a
+random two-state start of the design, as tools/ describes.
