@@ -158,9 +158,10 @@ reg_ack high. reg_ack is high for exactly one cycle, and for a read
 reg_rdata is valid in that cycle. In the cycle after reg_ack the host
 may drop reg_req or present the next request. Registers on the cfg side
 answer in two cycles; COMMAND and STATUS cross to the core and answer
-in about eight cfg_clk cycles. reg_ack is never high while either reset
-is active; an access that meets a core reset is held and completed
-after it.
+in about eight cfg_clk cycles. reg_ack is low from the third cfg_clk
+edge after either reset pin falls until that reset has ended as seen
+through its synchronizer on cfg_clk; an access that meets a core reset
+is held and completed after it.
 
 Addresses are byte addresses of 32-bit registers; bits 1 and 0 are
 ignored. Reads of unlisted addresses return 0, and writes to them are
@@ -194,7 +195,8 @@ operation  name    effect
 4 to 7     --      refused
 =========  ======  =============================================================
 
-Fields: 0 x, 1 r, 2 p, 3 q, 4 t; 5 to 7 refuse the command. A COMMAND
+Fields: 0 x, 1 r, 2 p, 3 q, 4 t. LOAD and STORE with a field of 5 to 7
+are refused; RESUME and SOLVE ignore the field. A COMMAND
 write is acknowledged once the core has accepted or refused it. The core
 accepts a command when it is idle; a command that arrives while the core
 is busy, or that is refused for its code, sets REFUSED and has no other

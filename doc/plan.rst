@@ -204,10 +204,13 @@ update pass, each the sum over sites and components of ``a[c] * b[c]``.
 A product ``P`` (32 bits) of mantissas with exponents ``ea`` and ``eb``
 is shifted by ``s = ea + eb + F``: left by ``s`` when ``s >= 0``, else
 right arithmetically by ``-s``. If the shifted term does not fit in 96
-bits it is saturated to the 96-bit limit of its sign, and so is any sum
-that leaves the range; both set the dot saturation status. Without
-saturation the sum does not depend on the order of the terms, so the
-chip-wide sum of 16 clusters does not either.
+bits it is saturated to the 96-bit limit of its sign. The six terms of a
+site are added exactly, and the site's total is added to the running
+sum, which saturates at the 96-bit limits. Sites are added in word
+order, which is also the order of the outer pass's results. Either
+saturation sets the dot saturation status. Without saturation the sum
+does not depend on the order of the terms, so the chip-wide sum of 16
+clusters does not either.
 
 Iteration and passes
 --------------------

@@ -587,9 +587,14 @@ def saturating_sum(terms):
     return total, saturated
 
 
+def site_totals(terms):
+    """The six terms of each site added exactly, in word order."""
+    return [sum(terms[start:start + 6]) for start in range(0, len(terms), 6)]
+
+
 def dot(first, second, point, events=None):
     terms, saturated = dot_terms(first, second, point)
-    total, clipped = saturating_sum(terms)
+    total, clipped = saturating_sum(site_totals(terms))
     if events is not None:
         events["dot_saturation"] += saturated or clipped
     return total
@@ -598,6 +603,7 @@ def dot(first, second, point, events=None):
 def dot_order_free(first, second, point):
     """True when every order of adding the terms gives the same saturated sum."""
     terms, _ = dot_terms(first, second, point)
+    terms = site_totals(terms)
     positive = [term for term in terms if term > 0]
     negative = [term for term in terms if term < 0]
     return saturating_sum(positive + negative)[0] == saturating_sum(negative + positive)[0]
