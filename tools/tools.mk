@@ -15,6 +15,15 @@ LAYOUT_TOOL = laypnr -exit
 LAYOUT = $(PIN) $(LAYOUT_TOOL)
 REPORT_HOOK = tools/hooks/report.tcl
 
+# gate-level simulation, cell models without timing
+SIM_THREADS ?= 4
+SIMULATE = $(PIN) poppy sim -nospecify --threads $(SIM_THREADS)
+
+# every tool that the flow and its checks call
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; done
+
 # the RTL as reference for the equivalence checker, scan outputs taken off
 # $(call equivalence,TOP,RTL,NETLIST,STAGES,FOLDER,LIBERTY)
 define equivalence
