@@ -117,3 +117,4 @@ tile-early: $(TILE_DIR)/6_place.odb
 
 tile-equiv: $(TILE_DIR)/6_place.odb
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/6_place.v,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv,$(TILE_LIBERTY))
+include flow/checks.mk

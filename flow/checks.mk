@@ -1,0 +1,80 @@
+CHECKS_DIR ?= build/checks
+CELL_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(SIMULATE)"
+VT_MIX = $(PIN) openroad -no_init -exit scripts/vt_mix.tcl
+
+# $(call vt-mix,DESIGN,REPORT,ENVIRONMENT)
+define vt-mix
+	@mkdir -p $(dir $(2))
+	$(3) VT_DESIGN=$(1) VT_REPORT=$(2) $(VT_MIX) > $(basename $(2)).log 2>&1 \
+	    || { grep -E "^Error|^FAIL" $(basename $(2)).log; exit 1; }
+	cat $(2)
+endef
+
+# $(call scan-shift,TOP,NETLISTS,MODELS,FOLDER)
+define scan-shift
+	@mkdir -p $(4)
+	$(SCAN_SHIFT) --top $(1) $(addprefix --netlist ,$(2)) --models $(3) --out $(4) > $(4).log 2>&1 \
+	    || { cat $(4).log; exit 1; }
+	cat $(4).log
+endef
+
+.PHONY: tile-vt-mix tile-vt-mix-fault tile-scan-shift tile-scan-shift-fault cluster-vt-mix cluster-scan-shift
+
+# tile, whose DEF and netlist come with the checkpoint of their stage; a database
+# before leakage recovery is reported without judging the limits
+TILE_VT_DESIGN ?= $(TILE_DIR)/6_place.def
+TILE_VT_BEFORE ?=
+TILE_SCAN_NETLIST ?= $(TILE_DIR)/6_place.v
+
+tile-vt-mix: $(TILE_VT_DESIGN:.def=.odb) $(TILE_VT_BEFORE:.def=.odb)
+	$(if $(TILE_VT_BEFORE),$(call vt-mix,$(TILE_VT_BEFORE),$(CHECKS_DIR)/tile/vt_mix_before.rpt,VT_REPORT_ONLY=1))
+	$(call vt-mix,$(TILE_VT_DESIGN),$(CHECKS_DIR)/tile/vt_mix.rpt)
+
+tile-scan-shift: $(TILE_SCAN_NETLIST:.v=.odb)
+	$(call scan-shift,$(TILE),$(TILE_SCAN_NETLIST),$(CELL_MODELS),$(CHECKS_DIR)/tile/scan_shift)
+
+# each bad case fails for its own reason, and the case at both limits passes
+vt_mix_cases := $(CHECKS_DIR)/vt_mix_cases
+tile-vt-mix-fault:
+	@mkdir -p $(vt_mix_cases)
+	for case in slvt_over:"FAIL SLVT 28.6% of cells, over 28%" rvt_under:"FAIL RVT 28.6% of cells, under 30%"; do \
+	    name=$${case%%:*}; \
+	    ! VT_DESIGN=tests/cases/vt_mix/$$name.def VT_REPORT=$(vt_mix_cases)/$$name.rpt $(VT_MIX) \
+	        > $(vt_mix_cases)/$$name.log 2>&1 || exit 1; \
+	    grep -F "$${case#*:}" $(vt_mix_cases)/$$name.log || exit 1; \
+	done
+	! VT_DESIGN=$(vt_mix_cases)/absent.def VT_REPORT=$(vt_mix_cases)/absent.rpt $(VT_MIX) > $(vt_mix_cases)/absent.log 2>&1
+	grep -F "cannot read $(vt_mix_cases)/absent.def" $(vt_mix_cases)/absent.log
+	VT_DESIGN=tests/cases/vt_mix/at_limits.def VT_REPORT=$(vt_mix_cases)/at_limits.rpt $(VT_MIX) \
+	    > $(vt_mix_cases)/at_limits.log 2>&1
+	grep -E "^(RVT|SLVT) |^vt_mix: pass" $(vt_mix_cases)/at_limits.rpt
+
+# a chain cut halfway fails the trace, and a clock gate without its test enable fails the shift
+scan_faults := $(CHECKS_DIR)/tile/scan_faults
+tile-scan-shift-fault: $(TILE_SCAN_NETLIST:.v=.odb)
+	@mkdir -p $(scan_faults)
+	for case in cut:"^FAIL chain [0-9]+ stops after" gate:"^FAIL chain [0-9]+: .* [1-9][0-9]* wrong"; do \
+	    name=$${case%%:*}; \
+	    python3 tests/cases/scan_shift/break.py $$name $(TILE_SCAN_NETLIST) $(scan_faults)/$$name.v || exit 1; \
+	    ! $(SCAN_SHIFT) --top $(TILE) --netlist $(scan_faults)/$$name.v --models $(CELL_MODELS) \
+	        --out $(scan_faults)/$$name > $(scan_faults)/$$name.log 2>&1 || exit 1; \
+	    grep -E "$${case#*:}" $(scan_faults)/$$name.log || exit 1; \
+	done
+
+# cluster, with the tile and the SRAMs as macros; the tile's leakage comes from its own report
+CLUSTER_DIR ?= build/cluster
+CLUSTER_VT_DESIGN ?= $(CLUSTER_DIR)/6_place.def
+CLUSTER_VT_BEFORE ?=
+CLUSTER_SCAN_NETLIST ?= $(CLUSTER_DIR)/6_place.v
+cluster_models = $(CELL_MODELS) $(PLATFORM_DIR)/verilog/fakeram_256x128.v
+cluster_macros = VT_MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_DIR)/views/hisq_tile.lef" \
+	VT_MACRO_LIBERTY="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib" VT_MACRO_REPORTS="$(TILE) $(1)"
+tile_before_report = $(CHECKS_DIR)/tile/vt_mix$(if $(TILE_VT_BEFORE),_before).rpt
+
+cluster-vt-mix: tile-vt-mix $(CLUSTER_VT_DESIGN:.def=.odb) $(CLUSTER_VT_BEFORE:.def=.odb)
+	$(if $(CLUSTER_VT_BEFORE),$(call vt-mix,$(CLUSTER_VT_BEFORE),$(CHECKS_DIR)/cluster/vt_mix_before.rpt,$(call cluster_macros,$(tile_before_report)) VT_REPORT_ONLY=1))
+	$(call vt-mix,$(CLUSTER_VT_DESIGN),$(CHECKS_DIR)/cluster/vt_mix.rpt,$(call cluster_macros,$(CHECKS_DIR)/tile/vt_mix.rpt))
+
+cluster-scan-shift: $(CLUSTER_SCAN_NETLIST:.v=.odb) $(TILE_SCAN_NETLIST:.v=.odb)
+	$(call scan-shift,hisq_cluster,$(CLUSTER_SCAN_NETLIST) $(TILE_SCAN_NETLIST),$(cluster_models),$(CHECKS_DIR)/cluster/scan_shift)

@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow or of the model that decided something.
+Figures are at SS (0.63 V, 100 C) with 5% on-chip variation and 35 ps of
+setup uncertainty, with ideal clocks before the clock tree. A dash is a
+figure that the stage does not have yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - commit, command
+   * - :doc:`tile_place_1`
+     - hisq_tile
+     - detailed placement
+     - +24.1 ps
+     - 0
+     - +19.1 ps
+     - --
+     - --
+     - core 93.96 x 46.98 um, 60.6%
+     - 15b2bfd, ``make tile-place tile-report``
+   * - :doc:`feeder_rule`
+     - model
+     - stall count
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - e999fa7, ``python3 model/stalls.py --jobs 4``
