@@ -71,9 +71,12 @@ tile-report: $(TILE_DIR)/6_place.odb
 	done
 	cat $(TILE_DIR)/reports/6_place/func/summary.rpt
 
+# the picture in the README is this one at a coarser resolution
 tile-picture: $(TILE_DIR)/6_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/6_place.def PICTURE=$(TILE_DIR)/6_place.png \
 	    openroad -no_init -exit flow/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/6_place.def PICTURE=doc/pictures/hisq_tile_place.png PICTURE_RESOLUTION=0.12 \
+	    openroad -no_init -exit flow/picture.tcl >> $(TILE_DIR)/logs/picture.log 2>&1
 
 # abstract and timing views for the cluster, one corner a session
 tile-views: $(TILE_DIR)/6_place.odb

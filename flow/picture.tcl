@@ -8,4 +8,4 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible true
-save_image -resolution 0.05 $::env(PICTURE)
+save_image -resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.05}] $::env(PICTURE)
