@@ -16,6 +16,17 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
+
+# macros and hardened blocks after the kit, whose Liberty sets the time unit
+if {[info exists ::env(SYNTH_MACRO_LIBERTY)]} {
+    foreach liberty $::env(SYNTH_MACRO_LIBERTY) {
+        read_liberty $liberty
+    }
+    foreach lef $::env(SYNTH_MACRO_LEF) {
+        read_lef $lef
+    }
+}
+
 set_thread_count $::env(SYNTH_THREADS)
 
 # the smallest drives crowd their pins, so the platform's own flow bars them too
