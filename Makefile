@@ -81,7 +81,7 @@ tile-picture: $(TILE_DIR)/6_place.odb
 # abstract and timing views for the cluster, one corner a session
 tile-views: $(TILE_DIR)/6_place.odb
 	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/logs
-	for corner in SS FF; do \
+	for corner in SS FF TT; do \
 	    $(tile_layout) SDC_MODE=func SDC_VIEWS=1 CORNER=$$corner STAGE_INPUT=6_place $(LAYOUT) flow/views.tcl \
 	        > $(TILE_DIR)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(TILE_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -120,4 +120,5 @@ tile-early: $(TILE_DIR)/6_place.odb
 
 tile-equiv: $(TILE_DIR)/6_place.odb
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/6_place.v,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv,$(TILE_LIBERTY))
+include flow/cluster.mk
 include flow/checks.mk

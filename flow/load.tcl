@@ -16,12 +16,24 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 
+# views of macros and hardened blocks, by corner
+set macro_lefs {}
+if {[file exists $settings/macros.tcl]} {
+    source $settings/macros.tcl
+    foreach liberty [dict get $macro_liberty $corner] {
+        read_liberty $liberty
+    }
+}
+
 if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
     read_db $build/$::env(STAGE_INPUT).odb
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavor {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach lef $macro_lefs {
+        read_lef $lef
     }
     read_verilog $build/synth/$design.v
     link_design $design

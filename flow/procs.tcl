@@ -43,7 +43,8 @@ proc check_macros {} {
         }
         foreach other $macros {
             if {$other eq $macro || [$other getName] < [$macro getName]} continue
-            if {[[$other getBBox] overlaps $box]} {
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
                 lappend faults "[$macro getName] overlaps [$other getName]"
             }
         }

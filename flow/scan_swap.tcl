@@ -30,7 +30,7 @@ puts "scan: $swapped flops swapped to their scan twins"
 set left {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && [$master findMTerm SI] eq "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+    if {![$master isBlock] && [$master isSequential] && [$master findMTerm SI] eq "NULL" && [$master findMTerm GCLK] eq "NULL"} {
         lappend left [$inst getName]
     }
 }

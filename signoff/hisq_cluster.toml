@@ -1,0 +1,76 @@
+include = ["signoff/hisq_cluster.limits.toml", "signoff/hisq_cluster.bumps.toml"]
+design = "designs/hisq_cluster.json"
+
+[vars]
+tile = "build/tile"
+
+[files]
+synth = "build/cluster/synth/hisq_cluster.v"
+def = "build/cluster/6_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hisq_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hisq_cluster.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# the tile as hardened at its own level, with its own sign-off run
+[[macro]]
+name = "hisq_tile"
+lef = "$tile/views/hisq_tile.lef"
+gds = "$tile/hisq_tile.gds"
+lib = { slow = "$tile/views/hisq_tile_ss.lib", typical = "$tile/views/hisq_tile_tt.lib", fast = "$tile/views/hisq_tile_ff.lib" }
+report = "build/signoff/hisq_tile/report.json"
+
+# resets: each pin enters two-stage synchronizers only, on clk in the top and on cfg_clk in the register port
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, synchronized on clk by u_reset_sync and on cfg_clk by the register port's u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "configuration reset pin, synchronized on cfg_clk by the register port's u_cfg_reset_sync"
+
+# register port handshake: one level each way through a sync_cell
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_cfg_side.request_level"]
+reason = "request level from the cfg side, synchronized on clk by u_register_port.u_core_side.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_core_side.acknowledge_level"]
+reason = "acknowledge level from the core, synchronized on cfg_clk by u_register_port.u_cfg_side.u_acknowledge_sync"
+
+# data held stable under the levels above
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_cfg_side.request_command", "u_register_port.u_cfg_side.request_op",
+        "u_register_port.u_cfg_side.request_field", "u_register_port.u_cfg_side.mass",
+        "u_register_port.u_cfg_side.dot_point", "u_register_port.u_cfg_side.iterations"]
+reason = "held while request_level is high, and no register write is taken then; the core takes them after the synchronized rising level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_core_side.response_status", "u_register_port.u_core_side.response_refused"]
+reason = "held while acknowledge_level is high; the cfg side captures them on the synchronized level"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, whose bits 1 and 0 are ignored (HISQ cluster interface, Register port)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped to its scan twin after the floorplan and stitched by location into 16 chains on clk, each ending in a tile chain, and one on cfg_clk; the RTL joins the tiles' chains straight to the ports and ties scan_out[16] low"
