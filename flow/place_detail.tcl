@@ -5,6 +5,7 @@ source $settings/place.tcl
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
