@@ -232,8 +232,8 @@ requested. After a configuration reset STATUS reads 0 in bits 15 and
 Resets at the ports
 -------------------
 
-While rst_n is low, and until the core's synchronized reset ends, every
-clk-domain valid and ready output is low. After it ends, link_ready and
+From the fourth clk edge after rst_n falls until the core's synchronized
+reset ends, every clk-domain valid and ready output is low. After it ends, link_ready and
 halo_in_ready are high (the drain) and every offered word is discarded
 until a command is accepted. The user stops the link and halo sources
 before that command and restarts them after it. While cfg_rst_n is low

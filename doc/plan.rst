@@ -379,7 +379,8 @@ register at the first beat of its hop.
 In each cycle halo_out chooses first. It reads the word of its next
 off-node request, in request order, when fewer than HALO_DEPTH of its
 words were still untaken by the gather at the end of the previous cycle
-and its output register is free; the bank that it reads is busy for the
+and its output register is free; the count of untaken words is signed,
+so halo_out goes on reading when a neighbor cluster runs ahead; the bank that it reads is busy for the
 gather in that cycle. The gather then looks at the first eight pending
 requests in request order. It serves each request whose tile has a free
 place and receives no other word in the cycle, and whose bank is not yet
@@ -396,10 +397,12 @@ halo_in words leave the FIFO in order.
 A request served
 in cycle ``c`` is read by the SRAM at the end of ``c`` (or leaves the
 halo_in FIFO), is registered on the logic strip at the end of ``c + 1``
-and is written into the buffer at the end of ``c + 2``, so that its hop
-can start in cycle ``c + 3``. With no stall, a request can thus be
-served in any of the four cycles from the start of the hop two before
-its own to three cycles before its own.
+and in a pipeline register toward the tiles at the end of ``c + 2``, so
+that the array can start its hop in cycle ``c + 3``. The tiles receive
+each beat one cycle after the array's decision. With no stall, a request
+can thus be served in any of the four cycles from the start of the hop
+two before its own to three cycles before its own. A halo_in word can be
+taken by the gather from the cycle after its handshake.
 
 The array advances in a cycle when the skid buffer holds the next link
 word and every tile whose hop starts at this beat holds that hop's word;
@@ -423,8 +426,8 @@ store reads the chosen field in word order and sends it on halo_out.
 
 In the vector passes, word ``w`` of every operand is read in one cycle
 and written back a fixed number of cycles later. Reads take the first
-cycle of each site's slot of ``ceil(18 / N)`` (update) or ``ceil(6 / N)``
-(direction) cycles and writes a later cycle of a slot, so that a read
+cycle of each site's slot of ``ceil(18 / N)`` (update) or
+``max(2, ceil(6 / N))`` (direction) cycles and writes a later cycle of a slot, so that a read
 and a write never meet on one bank.
 
 Vector unit
