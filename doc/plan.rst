@@ -535,3 +535,100 @@ cfg_clk. No chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx*`` cells behind the wrapper ``clock_gate``, with their test enable
 on scan_en, and gate every register group that has an enable.
 Synchronizers are behind the wrapper ``sync_cell``.
+
+Sizes
+-----
+
+The sizes below come from the first synthesis of each level at SS with
+the three threshold flavors (``make tile-synth cluster-synth``), and the
+last row from the placed levels (``make tile-place cluster-place``): eight
+tiles of 18,145 cells and the top's 79,474.
+
+================================  ===========  ========  ================================
+level                             planned      ceiling   synthesized
+================================  ===========  ========  ================================
+``hisq_tile``                     26,000       52,000    17,078 (2,364 flops)
+``hisq_cluster``, own logic       19,000       38,000    50,795 (15,330 flops)
+all, placed, taps left out        227,000      --        224,634
+================================  ===========  ========  ================================
+
+``VECTOR_MULTIPLIERS`` is 3. With 2 the vector passes take
+``1,024 x 24 / 2`` = 12,288 beats and the iteration 24,960, over the
+goal, so 3 is the least that meets it, and every larger value moves the
+top further from its planned size. The vector unit is 13,349 cells of
+the top at N = 3.
+
+The top is over its ceiling. The storage that the specification requires
+alone is 8,280 flops (two 768-bit skid entries, eight slot registers,
+eight neighbor buffers of three words and the 32-word halo_in FIFO), and
+ASAP7's scan flop has only an inverted output, so each register bit also
+costs an inverter. This stands as an open item.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's core is its synthesized cell area, with each flop counted as
+its scan twin, over 58%: ``2,585.6 / 0.58`` = 4,458 um2. At 2:1 the core
+height is ``sqrt(4,458 / 2)`` = 47.2 um, which is 174 rows of 0.27 um
+(46.98 um), and the width 1,740 sites of 0.054 um (93.96 um). With
+margins of two rows north and south and twice that east and west the
+die is 96.12 x 48.06 um.
+
+The middle third of the die, from 16.00 to 32.06 um, carries no tile
+wire on M6 and no M6 obstruction in the tile's abstract. In a row of
+tiles these bands line up into an east-west corridor for the top's
+buses. Every signal pin is on the south edge on M5, west to east: link
+column, neighbor component and controls, clk in the middle, result, and
+scan. The tile routes on M2 to M6; its supply pins are the M6 straps
+outside the band, over M5 straps and M1/M2 rails.
+
+Cluster
+~~~~~~~
+
+The width is set by the SRAM band: ten mirrored pairs of
+``fakeram_256x128``, each ``16.72 + 8.01 + 16.74`` um on the site grid,
+give 414.72 um, so the core is 414.72 um wide and the die 416.88 um.
+The 3 x 3 grid of tile slots is ``3 x 96.12 + 2 x 9.99`` = 308.34 um
+wide and is centered under the band. At 1.4:1 the die is 297.0 um
+tall (1.404:1 after rounding to rows). From north to south:
+
+=======================  =========  ==============================================
+part                     height     content
+=======================  =========  ==============================================
+SRAM band                84.0 um    pairs x0/x1, x2/x3, r0/r1, p0/p1, t0/t1, t2/t3,
+                                    p2/p3, r2/r3, q0/q1, q2/q3, pins facing an 8 um
+                                    channel, left of each pair MY, right R0
+logic strip              42.4 um    bank registers, halo FIFO, vector unit, port
+                                    registers on its north edge, register port west
+tile grid                164.2 um   tiles 0 to 2 (south row), 3 and 4 (middle row),
+                                    5 to 7 (north row), all R0; channels of 9.72 um
+                                    between columns and 9.99 um between rows; the
+                                    center slot for the feeder's issue stage and the
+                                    sequencer
+south strip              4.0 um     link skid buffer
+=======================  =========  ==============================================
+
+The logic strip takes the rows that the aspect ratio leaves over. The
+link pins are on the south edge on M5, each tile column's slots under
+that column, with clk in the middle. The halo and reduction pins are on
+the north edge on M5, over the SRAMs, whose obstructions end at M4. The
+register port, the resets, cfg_clk and scan are on the west edge on M4.
+Signals route on M2 to M7; north-south buses cross tiles on M7, which a
+tile never uses, and east-west buses take the M6 corridors and the
+channels.
+
+Power grid
+~~~~~~~~~~
+
+The tile has M1/M2 rails, M5 straps and M6 straps outside its corridor.
+The cluster has M1/M2 rails, M5 and M6 straps at a pitch of 2.7 um (M5
+also over each SRAM, reaching its M4 supply pins), M7 straps at 10.8 um
+over everything (reaching the tiles' M6 pins), M8 at 10 um and M9. The
+bumps of each rail stand on a 50 um pitch, the other rail's halfway
+between them, and each 16 um pad feeds the M9 straps under it at points
+4 um apart; ``signoff/hisq_cluster.bumps.toml`` lists these points for
+the drop analysis. The drop limit is 0.5% in the tile and 1.5% in the
+cluster, which add to the 2% of each rail.
