@@ -19,6 +19,10 @@ REPORT_HOOK = tools/hooks/report.tcl
 SIM_THREADS ?= 4
 SIMULATE = $(PIN) poppy sim -nospecify --threads $(SIM_THREADS)
 
+# the testbench in the simulator, in four states or from a random two-state start of the design
+BENCH_SIM = $(PIN) poppy sim --threads 1 --top hisq_cluster_tb
+random_start = --two-state=random:$(1) --two-state-module hisq_cluster --two-state-no-assert
+
 # every tool that the flow and its checks call
 .PHONY: tools-check
 tools-check:
