@@ -18,10 +18,26 @@ FLOW_COMMON := flow/load.tcl flow/procs.tcl $(TILE_CONSTRAINTS)
 export PLATFORM_DIR THREADS
 tile_layout = DESIGN=$(TILE) BUILD=$(TILE_DIR) SETTINGS=$(TILE_SETTINGS) SDC=$(TILE_SDC) SDC_MODE=layout
 
-.PHONY: FORCE ci tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-place-global tile-scan-stitch tile-place \
+.PHONY: FORCE ci model-test cases-check bench-cluster bench-tile tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-place-global tile-scan-stitch tile-place \
 	tile-ci tile-report tile-picture tile-views tile-check-floorplan tile-check-floorplan-fault tile-flow-faults tile-early tile-equiv
 
-ci: tile-ci tile-place tile-report tile-check-floorplan tile-check-floorplan-fault tile-flow-faults tile-early tile-equiv
+# every check of the continuous integration, with a count at the end
+ci:
+	./scripts/ci.sh
+
+# the reference model's own tests, and the committed cases against the model
+model-test:
+	python3 -m unittest discover -s model
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+# the testbench on the RTL and its mutants, by the sign-off command, at both levels
+bench-cluster:
+	$(PIN) signoff run signoff/hisq_cluster.toml --only lock,design,bench,mutants --out build/signoff_bench_cluster
+
+bench-tile:
+	$(PIN) signoff run signoff/$(TILE).toml --only lock,design,bench,mutants --out build/signoff_bench_tile
 
 # synthesis
 $(TILE_DIR)/stamps/synth: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS) FORCE

@@ -66,9 +66,15 @@
       "tb/hisq_cluster_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
+      "+test=light_mass",
+      "+test=point_source",
+      "+test=extremes",
+      "+test=wide_exponents",
       "+test=stalls",
       "+test=registers",
       "+test=core_reset",

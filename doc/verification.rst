@@ -314,11 +314,16 @@ run                             case            checks                          
                                                 is used as it is
 ==============================  ==============  ====================================================  ==========
 
-The runs with the testbench in Verilator are::
+A run in Verilator is built and started with::
 
-    verilator --binary --timing --threads 4 -Wno-fatal --top-module hisq_cluster_tb \
-        RTL_FILES -f tb/models.f -f tb/run.f --Mdir build/tb/obj -o hisq_cluster_tb
-    build/tb/obj/hisq_cluster_tb +test=workload +period_ns=1.176
+    verilator --binary --timing -j 4 -Wno-fatal --top-module hisq_cluster_tb \
+        RTL_FILES $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+        -f tb/models.f -f tb/run.f --Mdir build/tb/obj -o hisq_cluster_tb
+    build/tb/obj/hisq_cluster_tb +test=stalls +seed=2 +period_ns=1.176
 
-The same runs are made with the simulator in four states, and from a
-random two-state start of the design, as tools/ describes.
+RTL_FILES stands for the files of ``designs/hisq_cluster.json``, and the
+cell file gives the clock gates their model.
+
+The same runs are also made in four-state simulation and from a random
+two-state start of the design, whose commands stand in tools/ with those
+of the other tools.

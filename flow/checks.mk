@@ -78,3 +78,33 @@ cluster-vt-mix: tile-vt-mix $(CLUSTER_VT_DESIGN:.def=.odb) $(CLUSTER_VT_BEFORE:.
 
 cluster-scan-shift: $(CLUSTER_SCAN_NETLIST:.v=.odb) $(TILE_SCAN_NETLIST:.v=.odb)
 	$(call scan-shift,hisq_cluster,$(CLUSTER_SCAN_NETLIST) $(TILE_SCAN_NETLIST),$(cluster_models),$(CHECKS_DIR)/cluster/scan_shift)
+
+# the testbench in four states, where no control output may be unknown once reset has acted, and from random starts
+SIM_DIR ?= build/sim
+BENCH_RUNS_FOUR_STATE ?= registers workload core_reset cfg_reset
+BENCH_RUNS_RANDOM ?= registers core_reset
+BENCH_CELL_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(SIM_DIR)/files.f: designs/hisq_cluster.json tb/run.f tb/models.f
+	@mkdir -p $(SIM_DIR)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/hisq_cluster.json > $@
+	echo $(BENCH_CELL_MODEL) >> $@
+	cat tb/models.f tb/run.f >> $@
+
+# $(call bench-run,NAME,OPTIONS,LOG)
+define bench-run
+	$(BENCH_SIM) $(2) -f $(SIM_DIR)/files.f +test=$(1) +period_ns=1.176 > $(3) 2>&1 \
+	    || { tail -n 20 $(3); echo "bench: $(1) failed in the simulator"; exit 1; }
+	tail -n 1 $(3) | grep -qx "BENCH PASS" || { tail -n 20 $(3); echo "bench: $(1) did not end in BENCH PASS"; exit 1; }
+endef
+
+bench-four-state: $(SIM_DIR)/files.f
+	$(foreach run,$(BENCH_RUNS_FOUR_STATE),$(call bench-run,$(run),,$(SIM_DIR)/four_state_$(run).log)$(newline))
+
+bench-random-start: $(SIM_DIR)/files.f
+	$(foreach seed,1 2 3,$(foreach run,$(BENCH_RUNS_RANDOM),$(call bench-run,$(run),$(call random_start,$(seed)) --seed $(seed),$(SIM_DIR)/random_$(seed)_$(run).log)$(newline)))
+
+define newline
+
+
+endef

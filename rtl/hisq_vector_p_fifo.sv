@@ -57,7 +57,7 @@ module hisq_vector_p_fifo #(
   assign empty = count == '0;
   assign full = count == (POINTER+1)'(DEPTH);
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && full && !pop));
-  no_underflow: assert property (@(posedge clk) disable iff (rst) !(pop && empty));
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full && !pop));
+  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && empty));
 
 endmodule

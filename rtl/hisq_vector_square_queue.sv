@@ -94,6 +94,6 @@ module hisq_vector_square_queue #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && count == 2'd2 && !issue_last));
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd2 && !issue_last));
 
 endmodule

@@ -18,6 +18,7 @@ sdc = ["constraints/hisq_cluster.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 # the tile as hardened at its own level, with its own sign-off run
 [[macro]]

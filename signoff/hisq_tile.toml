@@ -5,6 +5,11 @@ design = "designs/hisq_tile.json"
 synth = "build/tile/synth/hisq_tile.v"
 def = "build/tile/6_place.def"
 
+# the SRAMs of the cluster around the tile, for the testbench that runs where the tile stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hisq_tile.sdc"]

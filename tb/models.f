@@ -1,0 +1,1 @@
+tb/models/fakeram_256x128.sv
