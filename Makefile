@@ -138,3 +138,9 @@ tile-equiv: $(TILE_DIR)/6_place.odb
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/6_place.v,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv,$(TILE_LIBERTY))
 include flow/cluster.mk
 include flow/checks.mk
+
+# the picture in the README, of the placed cluster
+cluster-picture: $(CLUSTER_DIR)/6_place.odb $(TILE_VIEWS)/$(TILE).lef
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/6_place.def PICTURE=doc/pictures/hisq_cluster_place.png \
+	    PICTURE_RESOLUTION=0.7 PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" openroad -no_init -exit flow/picture.tcl \
+	    > $(CLUSTER_DIR)/logs/picture.log 2>&1

@@ -3,6 +3,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Layers/*" visible true
