@@ -27,15 +27,15 @@ First review
      - serious
      - The outer pass negates every link hop; the mass hop stays
        positive, so ``q = 4m^2 p - D_eo D_oe p``.
-     - Model unit tests of anti-Hermiticity and of ``p . q > 0`` on random
-       fields; bench run ``workload`` (|r|^2 falls over two iterations,
-       all fields bit-exact).
+     - Model unit tests of anti-Hermiticity, of ``p . q > 0`` on random
+       fields and of CG convergence; bench run ``+test=workload`` (two
+       iterations, every field and reduction bit-exact).
    * - R2
      - At am = 0.002, 4m^2 is 0.26 LSB of Q2.14 and stores as 0.
      - serious
      - 4m^2 is a scalar (16-bit mantissa, 8-bit exponent); its exponent is
        added to p's on the mass hop.
-     - Bench run ``light_mass``; model unit test of the mass hop.
+     - Bench run ``+test=light_mass``; model unit test of the mass hop.
    * - R3
      - Offsets of 6k put all hop starts on one beat of three, with about
        2,048 stall beats and 22,900 cycles an iteration.
@@ -43,8 +43,8 @@ First review
      - Offsets 0, 7, 14, 18, 25, 32, 36, 43 (inner) and 0, 7, 14, 19,
        25, 32, 38, 45 (outer); two-place neighbor buffers and the
        feeder rule of the specification.
-     - Model stall count per pass; bench figure ``iteration_cycles``
-       against 21,500.
+     - Model stall count per pass (none on the interior); bench figure
+       ``iteration_cycles`` of ``+test=workload``: 21,149 against 21,500.
    * - R4
      - One halo_in FIFO deadlocks when words needed late fill it, and a
        ring of clusters stops if halo_out waits on the array.
@@ -52,9 +52,9 @@ First review
      - One halo_out word per off-node request in request order, up to
        32 requests ahead and never held by an array stall; tags with
        face and index; sticky tag error.
-     - Bench runs ``workload`` and ``stalls`` (loopback with per-face
-       random delays, halo_out stalled while halo_in waits) and
-       ``tag_error``.
+     - Bench runs ``+test=workload`` and ``+test=stalls`` (loopback with
+       per-face random delays, halo_out stalled while halo_in waits) and
+       ``+test=tag_error``.
    * - R5
      - A core reset after a write lets reg_ack reach cfg_clk before the
        cfg side sees the reset; a cfg reset between execution and
@@ -65,9 +65,10 @@ First review
        commands; the core ignores a request level that is high at its
        reset release; minimum reset lengths of 32 clk and 8 cfg_clk
        cycles.
-     - Bench reset runs: each reset alone in mid-traffic, both together,
-       at minimum length, in each cycle of a register transfer, an access
-       in the first cycle after each reset; the random-start run.
+     - Bench runs ``+test=core_reset`` and ``+test=cfg_reset``: each
+       reset alone in mid-traffic, both together, at minimum length, in
+       each cycle of a register transfer, an access in the first cycle
+       after each reset; ``make bench-random-start``.
    * - R6
      - A densely packed link stream puts tile 0 three columns behind
        during its mass hop, and the array stalls for ever.
@@ -75,21 +76,22 @@ First review
      - Each tile's slot is idle during its mass hop; the interface lists
        the slot layout of every beat.
      - Bench link driver built from the interface's slot layout; run
-       ``stalls`` with link_valid gaps.
+       ``+test=stalls`` with link_valid gaps.
    * - R7
      - Negating 0x8000 gives 0x8000, so a backward hop keeps the wrong
        sign of an entry of -2.0.
      - minor
      - Conjugation as the sums ``ac + bd`` and ``ad - bc`` in 33 bits.
-     - Case ``extremes`` (link mode 1, -2.0 entries on backward hops);
-       model unit test.
+     - Bench runs ``+test=extremes`` and ``+test=wide_exponents`` (link
+       mode 1, -2.0 entries on conjugated beats); model unit test.
    * - R8
      - 65,535 shifted right by one rounds to 32,768, which wraps to
        -32,768.
      - moderate
      - The shift is chosen from the rounded magnitude, one place further
        when rounding would carry, in tile, vector unit and model alike.
-     - Case ``extremes``; model unit test of the carry.
+     - Bench run ``+test=extremes`` (a tile and a vector-unit carry);
+       model unit test of the carry.
    * - R9
      - A point source gives about 1,000 all-zero sites; the leading-one
        search finds nothing and the overflow status fires on every
@@ -97,8 +99,8 @@ First review
      - moderate
      - Zero is six zero mantissas with exponent -128 and no status;
        nonzero underflow flushes under its own status bit.
-     - Case ``point_source``; case ``extremes`` at exponents near 127
-       and -128 with the expected status bits.
+     - Bench runs ``+test=point_source`` and ``+test=extremes`` (status
+       bits of overflow and underflow checked).
    * - R10
      - One source point per bump at 50 um reads about 2.4% of drop,
        over the cluster's 1.5%.
@@ -113,7 +115,8 @@ First review
      - minor
      - Their registers stand on the north edge of the logic strip; the
        crossing is counted in their budgets.
-     - Sign-off timing of those ports; the floorplan check (not run yet).
+     - ``make cluster-check-floorplan`` (pin edges); sign-off timing of
+       those ports (not run yet; they meet at placement).
 
 Second review
 -------------
@@ -135,7 +138,7 @@ Second review
      - Zero words carry exponent -128, and a zero operand enters the
        alignment with exponent -256, so it never raises the running
        exponent.
-     - Case ``point_source`` (a nonzero neighbor at a low exponent among
+     - Bench run ``+test=point_source`` (one site at exponent -40 among
        zero sites); model unit test.
    * - C2
      - A look-ahead of 16 requests covers about 19 beats of halo latency;
@@ -145,7 +148,7 @@ Second review
      - The specification states the largest round trip (24 cycles) at
        which the goal holds and sizes the look-ahead and the halo_in
        FIFO at 32 words.
-     - Model stall count against latency; bench ``workload`` at a
+     - Model stall count against latency; bench ``+test=workload`` at a
        loopback latency of 24 cycles.
    * - C3
      - A configuration update toggle that a reset of one domain returns
@@ -154,21 +157,21 @@ Second review
      - serious
      - No toggle: the core copies the configuration at each accepted
        command, while the request holds the registers stable.
-     - Bench reset runs with a configuration reset during a solve after
-       one and after two MASS writes.
+     - Bench run ``+test=cfg_reset``: configuration resets during a solve
+       after one and after two MASS writes, results bit-exact.
    * - C4
      - After a core reset the fabric still offers a stale link beat,
        which a new solve takes as beat 0 with no error.
      - serious
      - After a core reset the cluster drains the link and halo_in
        streams until a command is accepted.
-     - Bench core-reset run: stale words are taken and discarded, and the
-       next solve is bit-exact.
+     - Bench run ``+test=core_reset``: stale words are taken and
+       discarded, and the next solve is bit-exact.
    * - C5
      - The mass hop's exponent sum (-120 - 18 = -138) wraps in an 8-bit
        exponent input to +118 and shifts every link hop out.
      - serious
      - The tile's operand exponent and running exponent are nine bits
        signed; the range rules act only at renormalization.
-     - Case ``light_mass`` with p exponents near -120; model unit test of
-       a mass hop below -128.
+     - Bench run ``+test=light_mass`` (p exponents -122 to -118, mass
+       operand -138 to -134); model unit test of a mass hop below -128.
