@@ -64,6 +64,7 @@
       "+test=point_source",
       "+test=extremes",
       "+test=wide_exponents",
+      "+test=normalizer_corners",
       "+test=stalls",
       "+test=registers",
       "+test=core_reset",

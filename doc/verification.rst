@@ -141,27 +141,35 @@ Every case loads x, r and p, runs a solve and stores the five fields.
 The 4m^2 column gives the value of MASS, which config.hex holds as a
 scalar, and the latency column the halo latency of the loopback.
 
-================  ====  ===========  =========  ==========  ========  ======  ======================================================
-case              mode  4m^2         DOT_POINT  iterations  latency   status  covers
-================  ====  ===========  =========  ==========  ========  ======  ======================================================
-workload          0     50           32         2           24        0x0000  random links and fields (exponents -3 to 3), \|r\|^2
-                                                                              falling to 0.50 and then 0.18 of its start, and
-                                                                              the throughput figure
-light_mass        0     1.6e-5       255        1           16        0x0000  am = 0.002, with p exponents of -122 to -118, so the
-                                                                              mass hop's operand exponent is -138 to -134, and
-                                                                              DOT_POINT at its top
-point_source      0     50           100        1           8         0x0000  r = p = one site (6, 1, 7, 0) at exponent -40 and x
-                                                                              zero, so t is the zero word on 1,010 of 1,024 sites,
-                                                                              and the source crosses the faces in halo words
-extremes          1     50           32         1           32        0x1f00  p of 32,767 at exponent 127 on one site and 1 at -128
-                                                                              on another (hop overflow and underflow), a site whose
-                                                                              inner sums round with a carry, x chosen to overflow,
-                                                                              carry and flush in the update, saturated dot sums
-wide_exponents    1     0 (E 100)    0          1           48        0x0000  exponents -40 to 20 with 10% zero words, so alignment
-                                                                              shifts of every size, -2.0 on 12,046 conjugated beats
-                                                                              of the inner pass, a zero mass mantissa with exponent
-                                                                              100, and DOT_POINT 0
-================  ====  ===========  =========  ==========  ========  ======  ======================================================
+==================  ====  ===========  =========  ==========  ========  ======  ======================================================
+case                mode  4m^2         DOT_POINT  iterations  latency   status  covers
+==================  ====  ===========  =========  ==========  ========  ======  ======================================================
+workload            0     50           32         2           24        0x0000  random links and fields (exponents -3 to 3), \|r\|^2
+                                                                                falling to 0.50 and then 0.18 of its start, and
+                                                                                the throughput figure
+light_mass          0     1.6e-5       255        1           16        0x0000  am = 0.002, with p exponents of -122 to -118, so the
+                                                                                mass hop's operand exponent is -138 to -134, and
+                                                                                DOT_POINT at its top
+point_source        0     50           100        1           8         0x0000  r = p = one site (6, 1, 7, 0) at exponent -40 and x
+                                                                                zero, so t is the zero word on 1,010 of 1,024 sites,
+                                                                                and the source crosses the faces in halo words
+extremes            1     50           32         1           32        0x1f00  p of 32,767 at exponent 127 on one site and 1 at -128
+                                                                                on another (hop overflow and underflow), a site whose
+                                                                                inner sums round with a carry, x chosen to overflow,
+                                                                                carry and flush in the update, saturated dot sums
+wide_exponents      1     0 (E 100)    0          1           48        0x0000  exponents -40 to 20 with 10% zero words, so alignment
+                                                                                shifts of every size, -2.0 on 12,046 conjugated beats
+                                                                                of the inner pass, a zero mass mantissa with exponent
+                                                                                100, and DOT_POINT 0
+normalizer_corners  1     2^50 (M 1)   128        1           1         0x1700  sparse p words found by a search in the model, so that
+                                                                                hop sums reach the renormalizer's corners: lead bits 0
+                                                                                to 35, negative powers of two as the largest
+                                                                                component, exponents -130 to -128 and 126 to 128 with
+                                                                                and without the rounding carry, a tie with guard and
+                                                                                sticky zero after a carry in each component, and a
+                                                                                lone sticky bit in bit 0, seven or more places under
+                                                                                the guard, that decides the rounding
+==================  ====  ===========  =========  ==========  ========  ======  ======================================================
 
 In ``light_mass`` the mass term is about 2^-23 of the diagonal of
 ``-D_eo D_oe`` for links from the hash, so it changes 5 of the 6,144
@@ -169,6 +177,22 @@ components of q and the low bits of ``p . q``. A wrong mass path still
 shows there. In ``extremes`` the probe sites differ in at least three
 coordinates, so no hop sum sees two of them, and the only large term of
 ``p . q`` is the one at the overflowing site.
+
+In ``normalizer_corners`` each corner has a p word of its own. A probe
+word has one nonzero mantissa, and the other neighbors of its target odd
+site are zero words, so the target's t sum is that mantissa times the
+link entries of one hop (of two along t, whose extent is 4). The
+generator solves for the mantissa and the exponent that put this sum on
+the corner. With MASS at mantissa 1 and exponent 64, the q sum of a p
+word is the word's own mantissas, because the link hops are shifted out
+to 0 or -1. Such words give the lead bits below 15, and they make every
+term of ``p . q`` the same sign, so its saturated sum does not depend on
+the order. Two blocks of full-scale words around one odd site each give
+the lead bits 34 and 35. A lead bit of 36 needs a sum of 2^36, which
+full-scale words at no odd site reach for the link seeds tried, and bits
+37 and 38 lie above the largest hop sum. The generator fails when a
+corner is not reached. A loopback latency of 1 gives every halo word the
+same delay.
 
 Testbench
 ---------
@@ -277,42 +301,43 @@ case has two iterations, which give one figure.
 Runs
 ~~~~
 
-==============================  ==============  ====================================================  ==========
-run                             case            checks                                                review
-==============================  ==============  ====================================================  ==========
-``+test=workload``              workload        loads, a two-iteration solve at a loopback latency    R1, R3,
-                                                of 24, every red_sum, the five fields and STATUS bit  R4, C2
-                                                for bit, the throughput figure
-``+test=light_mass``            light_mass      the same flow                                         R2, C5
-``+test=point_source``          point_source    the same flow                                         R9, C1
-``+test=extremes``              extremes        the same flow, with status bits 12 to 8 set           R7, R8, R9
-``+test=wide_exponents``        wide_exponents  the same flow                                         R7
-``+test=stalls +seed=2``        extremes        gaps on link_valid and halo_in_valid, random          R4, R6
-                                                halo_out_ready and red_sum_ready, late and early
-                                                scalars, a delay for each loopback word, halo_out
-                                                held for 400 cycles while halo_in runs dry, the
-                                                first link word offered before SOLVE, register
-                                                writes during the solve
-``+test=core_reset +seed=3``    point_source    rst_n alone for 32 cycles in a load and in a solve,   R5, C4
-                                                the outputs in reset, the drain, an access in the
-                                                first cycle after, CORE_RESET, registers kept, rst_n
-                                                in each cycle of a STATUS read and of a RESUME, then
-                                                a bit-exact solve
-``+test=cfg_reset +seed=4``     light_mass      cfg_rst_n alone for 8 cycles in each cycle of a       R5, C3
-                                                COMMAND and of a STATUS access during a solve, after
-                                                one and after two MASS writes, an access in the
-                                                first cycle after, registers back to reset values, a
-                                                repeated SOLVE refused, the solve bit-exact; both
-                                                resets together in a load
-``+test=registers``             workload        ID, reset values, read and write fields, address      R5
-                                                bits 1 and 0, unlisted addresses, back-to-back
-                                                accesses, STATUS_CLEAR, codes 4 to 7 and fields 5 to
-                                                7 refused, commands refused while a load runs, words
-                                                offered while idle
-``+test=tag_error``             wide_exponents  a wrong tag in a load and in a hop pass sets          R4
-                                                TAG_ERROR, the next command clears it, and the word
-                                                is used as it is
-==============================  ==============  ====================================================  ==========
+==============================  ==================  ====================================================  ==========
+run                             case                checks                                                review
+==============================  ==================  ====================================================  ==========
+``+test=workload``              workload            loads, a two-iteration solve at a loopback latency    R1, R3,
+                                                    of 24, every red_sum, the five fields and STATUS bit  R4, C2
+                                                    for bit, the throughput figure
+``+test=light_mass``            light_mass          the same flow                                         R2, C5
+``+test=point_source``          point_source        the same flow                                         R9, C1
+``+test=extremes``              extremes            the same flow, with status bits 12 to 8 set           R7, R8, R9
+``+test=wide_exponents``        wide_exponents      the same flow                                         R7
+``+test=normalizer_corners``    normalizer_corners  the same flow, with status bits 12, 10, 9 and 8 set   R8
+``+test=stalls +seed=2``        extremes            gaps on link_valid and halo_in_valid, random          R4, R6
+                                                    halo_out_ready and red_sum_ready, late and early
+                                                    scalars, a delay for each loopback word, halo_out
+                                                    held for 400 cycles while halo_in runs dry, the
+                                                    first link word offered before SOLVE, register
+                                                    writes during the solve
+``+test=core_reset +seed=3``    point_source        rst_n alone for 32 cycles in a load and in a solve,   R5, C4
+                                                    the outputs in reset, the drain, an access in the
+                                                    first cycle after, CORE_RESET, registers kept, rst_n
+                                                    in each cycle of a STATUS read and of a RESUME, then
+                                                    a bit-exact solve
+``+test=cfg_reset +seed=4``     light_mass          cfg_rst_n alone for 8 cycles in each cycle of a       R5, C3
+                                                    COMMAND and of a STATUS access during a solve, after
+                                                    one and after two MASS writes, an access in the
+                                                    first cycle after, registers back to reset values, a
+                                                    repeated SOLVE refused, the solve bit-exact; both
+                                                    resets together in a load
+``+test=registers``             workload            ID, reset values, read and write fields, address      R5
+                                                    bits 1 and 0, unlisted addresses, back-to-back
+                                                    accesses, STATUS_CLEAR, codes 4 to 7 and fields 5 to
+                                                    7 refused, commands refused while a load runs, words
+                                                    offered while idle
+``+test=tag_error``             wide_exponents      a wrong tag in a load and in a hop pass sets          R4
+                                                    TAG_ERROR, the next command clears it, and the word
+                                                    is used as it is
+==============================  ==================  ====================================================  ==========
 
 A run in Verilator is built and started with::
 

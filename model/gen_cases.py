@@ -1,9 +1,13 @@
 import argparse
+import collections
 import filecmp
+import functools
 import pathlib
 import random
 import sys
 import tempfile
+
+import numpy as np
 
 import hisq_model as model
 import stalls
@@ -11,6 +15,10 @@ import stalls
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 MODERATE_MASS = (25600, 5)
 LIGHT_MASS = (17180, -16)
+
+# With a mass mantissa of 1 the mass hop adds the p mantissa itself, and with an exponent of 64 it lies so
+# far above the link hops of the same site that they shift out to 0 or -1.
+CORNER_MASS = (1, 64)
 
 
 def random_word(generator, low, high):
@@ -127,7 +135,304 @@ def extremes():
                          "dot_saturation"))
 
 
-BUILDERS = (workload, light_mass, point_source, extremes, wide_exponents)
+# renormalizer corners
+
+Rounding = collections.namedtuple("Rounding", "lead shift exponent carry parts")
+
+EXPONENT_EDGES = ((-129, False), (-128, False), (127, False), (128, False),
+                  (-130, True), (-129, True), (126, True), (127, True))
+DEEP_STICKY_SHIFT = 8
+BLOCK_LEADS = (35, 34)
+PROBE_EXPONENT = -60
+MASS_EXPONENT = 0
+BLOCK_EXPONENT = -10
+
+
+def rounding(sums, running):
+    """The renormalizer's view of a nonzero sum: the lead bit, the shift, the exponent before a carry, the
+    carry, and for each component the kept mantissa, the guard bit and the bits below the guard."""
+    lead = max(model.leading_bit(value) for value in sums)
+    shift = lead - 14
+    parts = []
+    for value in sums:
+        if shift <= 0:
+            parts.append((value << -shift, 0, 0))
+        else:
+            dropped = value & ((1 << shift) - 1)
+            parts.append((value >> shift, dropped >> (shift - 1), dropped & ((1 << (shift - 1)) - 1)))
+    return Rounding(lead, shift, running - 14 + shift, model.renormalize(sums, running).carry, parts)
+
+
+def corners(sums, running):
+    """The renormalizer corners that one hop sum reaches. Lead bits and rounding count only where the
+    word is written as rounded, neither flushed nor saturated."""
+    if not any(sums):
+        return set()
+    view = rounding(sums, running)
+    found = set()
+    if (view.exponent, view.carry) in EXPONENT_EDGES:
+        found.add(("exponent", view.exponent, view.carry))
+    final = view.exponent + view.carry
+    if not model.EXPONENT_MIN <= final <= model.EXPONENT_MAX:
+        return found
+    found.add(("lead", view.lead))
+    if -(1 << (view.lead + 1)) in sums:
+        found.add(("negative power", view.lead))
+    for component, (mantissa, guard, below) in enumerate(view.parts):
+        if view.carry and mantissa & 3 == 1 and not guard and not below:
+            found.add(("tie after carry", component))
+        if not view.carry and guard and not below:
+            found.add(("tie", mantissa & 1))
+        if not view.carry and guard and below == 1 and not mantissa & 1 and view.shift >= DEEP_STICKY_SHIFT:
+            found.add(("deep sticky",))
+    return found
+
+
+def wanted_corners():
+    wanted = {("lead", lead) for lead in range(max(BLOCK_LEADS) + 1)}
+    wanted |= {("negative power", lead) for lead in range(15)}
+    wanted |= {("exponent", exponent, carry) for exponent, carry in EXPONENT_EDGES}
+    wanted |= {("tie after carry", component) for component in range(6)}
+    wanted |= {("tie", 0), ("tie", 1), ("deep sticky",)}
+    return wanted
+
+
+def pass_corners(kind, links, source, mass=None, own=None):
+    found = set()
+    for word in range(model.WORDS):
+        site = model.site_of_word(word, model.result_odd(kind))
+        own_word = own[word] if kind == "outer" else None
+        total = model.site_sums(model.site_hops(kind, links, site, source, mass, own_word))
+        found |= corners(total.sums, total.running)
+    return found
+
+
+def odd_neighbors(site):
+    return {model.hop_neighbor(site, hop)[0] for hop in range(16)}
+
+
+@functools.lru_cache(maxsize=None)
+def neighbor_words(site):
+    return frozenset(model.word_of_site(neighbor) for neighbor in odd_neighbors(site))
+
+
+def neighbor_terms(links, odd):
+    """For each p word around an odd site, the inner-pass terms that each of its six mantissas adds to the
+    six sums of the site. A neighbor along t is reached by two hops, the short and the long one, because
+    the t extent is 4."""
+    terms = {}
+    for hop in range(16):
+        neighbor, _ = model.hop_neighbor(odd, hop)
+        conjugate, negate = model.HOP_FORM[("inner", model.hop_backward(hop))]
+        slots = links.hop_slots(odd, hop)
+        entry = terms.setdefault(model.word_of_site(neighbor), [[0] * 6 for _ in range(6)])
+        for column in range(3):
+            for part in range(2):
+                added = model.beat_terms(slots[column], 1 - part, part, conjugate, negate)
+                entry[2 * column + part] = [total + term for total, term in zip(entry[2 * column + part], added)]
+    return terms
+
+
+def probe_table(links):
+    """Rows of word, odd site, component and six coefficients: the t sums of the odd site when that
+    mantissa of the p word is 1 and every other word is zero."""
+    rows = []
+    for odd_word in range(model.WORDS):
+        odd = model.site_of_word(odd_word, 1)
+        for word, entry in sorted(neighbor_terms(links, odd).items()):
+            for component in range(6):
+                rows.append((word, odd, component, *entry[component]))
+    return np.array(rows, dtype=np.int64)
+
+
+def lead_bits(values):
+    magnitude = np.where(values < 0, ~values, values)
+    return np.where(magnitude > 0, np.frexp(magnitude.astype(np.float64))[1] - 1, -1)
+
+
+def carry_probes(table):
+    """Rows and mantissas whose hop sum rounds with a carry, with the shift and the components that then
+    sit on a tie (kept bits ending in 01 and nothing below). At each shift the carrying component must
+    fall in a window just under the next power of two."""
+    found = []
+    for component in range(6):
+        coefficient = table[:, 3 + component]
+        magnitude = np.maximum(np.abs(coefficient), 1)
+        for shift in range(1, 18):
+            low = -(-((1 << shift) * 32767 + (1 << (shift - 1))) // magnitude)
+            high = np.minimum(((1 << (shift + 15)) - 1) // magnitude, np.where(coefficient > 0, 32767, 32768))
+            rows = np.nonzero((coefficient != 0) & (low <= high))[0]
+            counts = high[rows] - low[rows] + 1
+            rows = np.repeat(rows, counts)
+            offsets = np.arange(len(rows)) - np.repeat(np.cumsum(counts) - counts, counts)
+            values = (low[rows] + offsets) * np.sign(coefficient[rows])
+            sums = table[rows, 3:] * values[:, None]
+            keep = lead_bits(sums).max(axis=1) == shift + 14
+            ties = (sums & ((1 << (shift + 2)) - 1)) == 1 << shift
+            for row, value, tie in zip(rows[keep], values[keep], ties[keep]):
+                found.append((int(row), int(value), shift, tuple(np.nonzero(tie)[0].tolist())))
+    return sorted(found)
+
+
+def plain_probes(table, corner):
+    """Probes without a carry: large mantissas for the upper exponent edges, small ones elsewhere."""
+    if corner[0] == "exponent":
+        values = (32767, -32768) if corner[1] > 0 else (1, 255)
+    else:
+        values = (255, 4097)
+    for value in values:
+        for row in range(len(table)):
+            sums = [int(coefficient) * value for coefficient in table[row, 3:]]
+            if corner[0] != "exponent":
+                if corner in corners(sums, PROBE_EXPONENT):
+                    yield row, value, PROBE_EXPONENT
+            elif not model.renormalize(sums, 0).carry:
+                yield row, value, corner[1] + 14 - rounding(sums, 0).shift
+
+
+class CornerPlan:
+    """Sparse p words placed so that chosen hop sums reach renormalizer corners.
+
+    A probe word makes the t sum of one odd neighbor, its target, from a single hop, so the target's other
+    neighbors stay zero. A mass word reaches its corner in its own q sum through the mass hop. Words that
+    share an odd neighbor differ in exponent by EXPONENT_SPREAD at most, so that the mass hop of each word
+    shifts out the link hops of its q sum. Every site of p . q then adds a term of one sign, and the
+    saturated sum does not depend on the order."""
+
+    EXPONENT_SPREAD = 16
+
+    def __init__(self, links):
+        self.links = links
+        self.p = [model.ZERO_WORD] * model.WORDS
+        self.reserved = set()
+        self.mass_targets = []
+        self.near = {}
+
+    def nearby(self, word):
+        if word not in self.near:
+            site = model.site_of_word(word, 0)
+            self.near[word] = set().union(*(neighbor_words(odd) for odd in odd_neighbors(site))) - {word}
+        return self.near[word]
+
+    def free(self, words):
+        return all(model.word_is_zero(self.p[word]) and word not in self.reserved for word in words)
+
+    def fits(self, word, exponent):
+        return all(model.word_is_zero(self.p[other]) or abs(self.p[other][1] - exponent) <= self.EXPONENT_SPREAD
+                   for other in self.nearby(word))
+
+    def place_probe(self, word, odd, mantissas, exponent):
+        others = neighbor_words(odd) - {word}
+        if not self.free({word} | others) or not self.fits(word, exponent):
+            return False
+        self.p[word] = (tuple(mantissas), exponent)
+        self.reserved |= others
+        return True
+
+    def outer_corners(self, word):
+        site = model.site_of_word(word, 0)
+        t = [model.ZERO_WORD] * model.WORDS
+        for odd in odd_neighbors(site):
+            t[model.word_of_site(odd)] = model.tile_site(model.site_hops("inner", self.links, odd, self.p)).word
+        total = model.site_sums(model.site_hops("outer", self.links, site, t, CORNER_MASS, self.p[word]))
+        return corners(total.sums, total.running)
+
+    def place_mass(self, word, mantissas, exponent, corner):
+        if not self.free({word}) or not self.fits(word, exponent):
+            return False
+        self.p[word] = (tuple(mantissas), exponent)
+        affected = [(target, wanted) for target, wanted in self.mass_targets if word in self.nearby(target)]
+        if all(wanted in self.outer_corners(target) for target, wanted in [(word, corner)] + affected):
+            self.mass_targets.append((word, corner))
+            return True
+        self.p[word] = model.ZERO_WORD
+        return False
+
+
+def place_block(plan, lead):
+    """Large p words around the odd site where they make the largest t sum, signed and scaled so that one
+    component of that sum has its lead bit at lead."""
+    best = None
+    for odd_word in range(model.WORDS):
+        odd = model.site_of_word(odd_word, 1)
+        words = neighbor_words(odd)
+        if not plan.free(words) or not all(plan.fits(word, BLOCK_EXPONENT) for word in words):
+            continue
+        terms = neighbor_terms(plan.links, odd)
+        for component in range(6):
+            total = sum(abs(entry[index][component]) for entry in terms.values() for index in range(6))
+            if best is None or total > best[0]:
+                best = (total, terms, component)
+    total, terms, component = best
+    scale = min(model.MANTISSA_MAX, ((1 << (lead + 1)) - 1) // total)
+    assert total * scale >= 1 << lead, f"no block reaches lead bit {lead}"
+    for word, entry in terms.items():
+        mantissas = tuple(scale if entry[index][component] >= 0 else -scale for index in range(6))
+        plan.p[word] = (mantissas, BLOCK_EXPONENT)
+        plan.reserved.add(word)
+
+
+def place_probes(plan, wanted):
+    """Single-hop probes for the exponent edges and the rounding corners, the rare ones first."""
+    table = probe_table(plan.links)
+    carried = carry_probes(table)
+    kinds = ("tie after carry", "exponent", "deep sticky", "tie")
+    for corner in sorted((corner for corner in wanted if corner[0] in kinds),
+                         key=lambda corner: (kinds.index(corner[0]), corner)):
+        if corner[0] == "tie after carry":
+            candidates = [(row, value, PROBE_EXPONENT) for row, value, _, ties in carried if corner[1] in ties]
+        elif corner[0] == "exponent" and corner[2]:
+            candidates = [(row, value, corner[1] + 14 - shift) for row, value, shift, _ in carried]
+        else:
+            candidates = plain_probes(table, corner)
+        for row, value, exponent in candidates:
+            if not model.EXPONENT_MIN <= exponent <= model.EXPONENT_MAX:
+                continue
+            word, odd, component = (int(field) for field in table[row, :3])
+            mantissas = [0] * 6
+            mantissas[component] = value
+            if plan.place_probe(word, odd, mantissas, exponent):
+                break
+        else:
+            raise RuntimeError(f"no probe for {corner}")
+
+
+def place_mass_words(plan, generator):
+    """Negative powers of two as the sums of the mass hop, for the lead bits 0 to 14. The link hops leave
+    0 or -1 below the mass hop, so the mantissa is one more where they leave -1."""
+    order = list(range(model.WORDS))
+    generator.shuffle(order)
+    for power in range(1, 16):
+        corner = ("negative power", power - 1)
+        mantissas = [0] * 6
+        placed = False
+        for word in order:
+            for value in (-(1 << power), 1 - (1 << power)):
+                mantissas[power % 6] = value
+                if plan.place_mass(word, mantissas, MASS_EXPONENT, corner):
+                    placed = True
+                    break
+            if placed:
+                break
+        assert placed, f"no mass word for {corner}"
+
+
+def normalizer_corners():
+    generator = random.Random(126)
+    seed, mode = 126, 1
+    links = model.Links(seed, mode)
+    plan = CornerPlan(links)
+    wanted = wanted_corners()
+    for lead in BLOCK_LEADS:
+        place_block(plan, lead)
+    place_probes(plan, wanted)
+    place_mass_words(plan, generator)
+    x = random_field(generator, -3, 3)
+    return dict(seed=seed, mode=mode, mass=CORNER_MASS, point=128, iterations=1, latency=1, x=x, r=plan.p,
+                p=plan.p, corners=wanted)
+
+
+BUILDERS = (workload, light_mass, point_source, extremes, wide_exponents, normalizer_corners)
 
 
 def minus_two_beats(links, source, kind):
@@ -166,6 +471,10 @@ def build(builder):
         assert model.dot_order_free(r, r, case["point"]), f"{name}: r'.r' depends on order"
     for event in case.get("require", ()):
         assert result.events[event], f"{name}: no {event}"
+    if "corners" in case:
+        t, _ = model.hop_pass("inner", links, case["p"])
+        reached = pass_corners("inner", links, case["p"]) | pass_corners("outer", links, t, case["mass"], case["p"])
+        assert case["corners"] <= reached, f"{name}: corners not reached: {sorted(case['corners'] - reached)}"
 
     coverage = minus_two_beats(links, case["p"], "inner")
     return name, case, result, coverage
@@ -197,11 +506,11 @@ def summary(name, case, result, coverage):
     inner = stalls.feeder_run("inner", case["latency"])
     outer = stalls.feeder_run("outer", case["latency"])
     residuals = " ".join(f"{value:.3e}" for value in result.residuals)
-    return (f"{name:<15} status {result.events.status():#06x}  hop over/under/carry "
+    return (f"{name:<18} status {result.events.status():#06x}  hop over/under/carry "
             f"{events['hop_over']}/{events['hop_under']}/{events['hop_carry']}  vector over/under/carry "
             f"{events['vector_over']}/{events['vector_under']}/{events['vector_carry']}  "
             f"dot saturation {events['dot_saturation']}  -2.0 conjugated beats {coverage}\n"
-            f"{'':<15} |r|^2 {residuals}  stalls at L = {case['latency']}: inner {inner.stalls}, "
+            f"{'':<18} |r|^2 {residuals}  stalls at L = {case['latency']}: inner {inner.stalls}, "
             f"outer {outer.stalls}, iteration about {stalls.iteration_cycles(inner, outer)} cycles")
 
 

@@ -4,6 +4,7 @@ import unittest
 
 import numpy as np
 
+import gen_cases
 import hisq_model as model
 import stalls
 
@@ -416,6 +417,33 @@ class StallTest(unittest.TestCase):
         run = stalls.feeder_run("inner", 24)
         self.assertEqual(run.halo_peak, model.HALO_DEPTH)
         self.assertGreater(run.halo_stalls, 0)
+
+
+class CornerTest(unittest.TestCase):
+    def test_rounding_view_matches_renormalize(self):
+        generator = random.Random(11)
+        for _ in range(3000):
+            lead = generator.randint(0, 36)
+            sums = [generator.randint(-(1 << lead), (1 << lead) - 1) for _ in range(6)]
+            if not any(sums):
+                continue
+            view = gen_cases.rounding(sums, 0)
+            result = model.renormalize(sums, 0)
+            self.assertEqual(view.carry, result.carry)
+            if view.carry:
+                rounded = [(kept >> 1) + bool(kept & 1 and (guard or below or kept >> 1 & 1))
+                           for kept, guard, below in view.parts]
+            else:
+                rounded = [kept + bool(guard and (below or kept & 1)) for kept, guard, below in view.parts]
+            self.assertEqual(tuple(rounded), result.word[0])
+            self.assertEqual(view.exponent + view.carry, result.word[1])
+
+    def test_corners_of_known_sums(self):
+        self.assertIn(("tie after carry", 1), gen_cases.corners([65535, 2, 0, 0, 0, 0], 14))
+        self.assertIn(("exponent", -128, False), gen_cases.corners([1 << 14, 0, 0, 0, 0, 0], -114))
+        self.assertIn(("exponent", -130, True), gen_cases.corners([65535, 0, 0, 0, 0, 0], -117))
+        self.assertEqual({("lead", 6), ("negative power", 6)}, gen_cases.corners([-128, 0, 0, 0, 0, -1], 0))
+        self.assertEqual(set(), gen_cases.corners([0] * 6, 0))
 
 
 if __name__ == "__main__":
