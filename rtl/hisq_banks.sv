@@ -307,11 +307,12 @@ module hisq_banks (
 
   // a bank takes one access a cycle, and a queued write is never overtaken by the next one
   for (genvar m = 0; m < 20; m++) begin : g_check
-    one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    // armed once the reset pin has released: from a random start the state is random until reset acts
+    one_access : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0)
       {2'b00, gather_bank[m]} + {2'b00, halo_bank[m]} + {2'b00, vector_bank[m]} + {2'b00, write_bank_hit[m]} <= 3'd1);
   end
 
-  first_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first_arrive && first_pending && !first_fire));
-  second_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(second_arrive && second_pending && !second_fire));
+  first_kept : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) !(first_arrive && first_pending && !first_fire));
+  second_kept : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) !(second_arrive && second_pending && !second_fire));
 
 endmodule

@@ -500,10 +500,11 @@ module hisq_feeder (
     end
   end
 
-  one_mass_hop : assert property (@(posedge clk) disable iff (rst !== 1'b0) (mass_lane & (mass_lane - 4'd1)) == 4'd0);
+  // armed once the reset pin has released: from a random start the state is random until reset acts
+  one_mass_hop : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) (mass_lane & (mass_lane - 4'd1)) == 4'd0);
 
   for (genvar k = 0; k < 8; k++) begin : g_places
-    two_places : assert property (@(posedge clk) disable iff (rst !== 1'b0) used[k] <= 2'd2 && present[k] <= used[k]);
+    two_places : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) used[k] <= 2'd2 && present[k] <= used[k]);
   end
 
 endmodule

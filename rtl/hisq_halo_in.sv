@@ -201,7 +201,8 @@ module hisq_halo_in #(
   assign next_face = next_entry[106:104];
   assign next_bad = next_entry[107];
 
-  within_depth : assert property (@(posedge clk) disable iff (rst !== 1'b0) count + {{POINTER{1'b0}}, input_valid} <= (POINTER + 1)'(DEPTH));
-  taken_arrived : assert property (@(posedge clk) disable iff (rst !== 1'b0) pop <= available);
+  // armed once the reset pin has released: from a random start the state is random until reset acts
+  within_depth : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) count + {{POINTER{1'b0}}, input_valid} <= (POINTER + 1)'(DEPTH));
+  taken_arrived : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) pop <= available);
 
 endmodule

@@ -236,6 +236,7 @@ module hisq_halo_out #(
 
   assign word_sent = halo_out_valid && halo_out_ready;
 
-  hold_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(return_valid && !bypass && hold_count == 2'd2 && !(out_load && hold_count != 2'd0)));
+  // armed once the reset pin has released: from a random start the state is random until reset acts
+  hold_kept : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) !(return_valid && !bypass && hold_count == 2'd2 && !(out_load && hold_count != 2'd0)));
 
 endmodule

@@ -91,6 +91,7 @@ module hisq_results (
   assign hop_overflow = overflow_flag;
   assign hop_underflow = underflow_flag;
 
-  at_most_one_result : assert property (@(posedge clk) disable iff (rst !== 1'b0) (tile_valid & (tile_valid - 8'd1)) == 8'd0);
+  // armed once the reset pin has released: from a random start the state is random until reset acts
+  at_most_one_result : assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) (tile_valid & (tile_valid - 8'd1)) == 8'd0);
 
 endmodule

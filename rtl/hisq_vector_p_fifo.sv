@@ -57,7 +57,8 @@ module hisq_vector_p_fifo #(
   assign empty = count == '0;
   assign full = count == (POINTER+1)'(DEPTH);
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && full && !pop));
-  no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && empty));
+  // armed once the reset pin has released: from a random start the state is random until reset acts
+  no_overflow: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) !(push && full && !pop));
+  no_underflow: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) !(pop && empty));
 
 endmodule

@@ -94,6 +94,7 @@ module hisq_vector_square_queue #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd2 && !issue_last));
+  // armed once the reset pin has released: from a random start the state is random until reset acts
+  no_overflow: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) !(push && count == 2'd2 && !issue_last));
 
 endmodule

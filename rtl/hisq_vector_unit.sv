@@ -660,11 +660,12 @@ module hisq_vector_unit #(
   );
 
   // sequencer contract
-  legal_pass: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // armed once the reset pin has released: from a random start the state is random until reset acts
+  legal_pass: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0)
     pass_start |-> pass_kind == KIND_OUTER || pass_kind == KIND_UPDATE || pass_kind == KIND_DIRECTION);
-  pass_after_scalar: assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_start |-> !sum_offered && !scalar_wanted);
-  pass_before_operands: assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_start |-> !capture);
-  one_source: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(operand_valid && q_valid));
-  slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) capture |-> !slot_active || slot_last);
+  pass_after_scalar: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) pass_start |-> !sum_offered && !scalar_wanted);
+  pass_before_operands: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) pass_start |-> !capture);
+  one_source: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) !(operand_valid && q_valid));
+  slot_free: assert property (@(posedge clk) disable iff (hisq_cluster.rst_n !== 1'b1 || rst !== 1'b0) capture |-> !slot_active || slot_last);
 
 endmodule
