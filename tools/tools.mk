@@ -59,3 +59,7 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# layout behind the placement: the tree builder's own bounds, which OpenROAD's lacks
+CTS_HOOK = tools/hooks/cts.tcl
+FINISH_HOOK = tools/hooks/finish.tcl
