@@ -19,7 +19,8 @@ export PLATFORM_DIR THREADS
 tile_layout = DESIGN=$(TILE) BUILD=$(TILE_DIR) SETTINGS=$(TILE_SETTINGS) SDC=$(TILE_SDC) SDC_MODE=layout
 
 .PHONY: FORCE ci model-test cases-check bench-cluster bench-tile tile-synth tile-floorplan tile-power-grid tile-scan-swap tile-place-global tile-scan-stitch tile-place \
-	tile-ci tile-report tile-picture tile-views tile-check-floorplan tile-check-floorplan-fault tile-flow-faults tile-early tile-equiv
+	tile-ci tile-report tile-picture tile-views tile-check-floorplan tile-check-floorplan-fault tile-flow-faults tile-early tile-equiv \
+	tile-cts tile-route-global tile-route tile-eco tile-recover tile-finish tile-gds tile-signoff
 
 # every check of the continuous integration, with a count at the end
 ci:
@@ -52,14 +53,14 @@ $(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/stamps/synth
 tile-synth: $(TILE_DIR)/synth/$(TILE).v
 
 # layout stages, each from the checkpoint before it
-# $(call tile-stage,NAME,OUTPUT,INPUT CHECKPOINT,FILES)
+# $(call tile-stage,NAME,OUTPUT,INPUT CHECKPOINT,FILES,ENVIRONMENT)
 define tile-stage
 $(TILE_DIR)/stamps/$(1): $(if $(3),$(TILE_DIR)/$(3).odb,$(TILE_DIR)/synth/$(TILE).v) $(4) $(FLOW_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS)
 
 $(TILE_DIR)/$(2).odb: $(TILE_DIR)/stamps/$(1)
 	@mkdir -p $(TILE_DIR)/logs
-	$$(tile_layout) STAGE_INPUT=$(3) $$(LAYOUT) flow/$(1).tcl > $(TILE_DIR)/logs/$(1).log 2>&1 \
+	$$(tile_layout) STAGE_INPUT=$(3) $(5) $$(LAYOUT) flow/$(1).tcl > $(TILE_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 30 $(TILE_DIR)/logs/$(1).log; exit 1; }
 endef
 
@@ -78,6 +79,43 @@ tile-scan-stitch: $(TILE_DIR)/5_scan_stitch.odb
 tile-place: $(TILE_DIR)/6_place.odb
 tile-ci: tile-scan-stitch
 
+# clock tree, routing, ECO, leakage recovery and fill, each timed at SS and FF
+TILE_ROUTED_COMMON := flow/timing.tcl $(TILE_SETTINGS)/route.tcl
+$(eval $(call tile-stage,cts,7_cts,6_place,flow/cts.tcl flow/timing.tcl $(TILE_SETTINGS)/cts.tcl $(CTS_HOOK),STAGE_HOOK=$(CTS_HOOK)))
+$(eval $(call tile-stage,route_global,8_route_global,7_cts,flow/route_global.tcl $(TILE_ROUTED_COMMON)))
+$(eval $(call tile-stage,route_detail,9_route,8_route_global,flow/route_detail.tcl $(TILE_ROUTED_COMMON)))
+$(eval $(call tile-stage,eco,10_eco,9_route,flow/eco.tcl $(TILE_ROUTED_COMMON)))
+$(eval $(call tile-stage,recover,11_recover,10_eco,flow/recover.tcl $(TILE_ROUTED_COMMON)))
+$(eval $(call tile-stage,finish,12_final,11_recover,flow/finish.tcl $(TILE_SETTINGS)/finish.tcl $(TILE_SETTINGS)/floorplan.tcl $(FINISH_HOOK),STAGE_HOOK=$(FINISH_HOOK)))
+
+tile-cts: $(TILE_DIR)/7_cts.odb
+tile-route-global: $(TILE_DIR)/8_route_global.odb
+tile-route: $(TILE_DIR)/9_route.odb
+tile-eco: $(TILE_DIR)/10_eco.odb
+tile-recover: $(TILE_DIR)/11_recover.odb
+tile-finish: $(TILE_DIR)/12_final.odb
+
+# the final DEF streamed with the kit's cells
+TILE_GDS := $(TILE_DIR)/$(TILE).gds
+PYTHON_EXE ?= python3
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+KIT_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(TILE_DIR)/stamps/gds: $(TILE_DIR)/12_final.odb flow/gds.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TILE_GDS): $(TILE_DIR)/stamps/gds
+	$(PIN) $(PYTHON_EXE) flow/gds.py --def $(TILE_DIR)/12_final.def --top $(TILE) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --cells ,$(KIT_GDS)) --out $@ > $(TILE_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 30 $(TILE_DIR)/logs/gds.log; exit 1; }
+	cat $(TILE_DIR)/logs/gds.log
+
+tile-gds: $(TILE_GDS)
+
+# the whole sign-off of the routed tile, which the cluster's sign-off reads
+tile-signoff: $(TILE_GDS)
+	$(PIN) signoff run signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE)
+
 # timing, cells and utilization of the placed tile, in each mode
 tile-report: $(TILE_DIR)/6_place.odb
 	@mkdir -p $(TILE_DIR)/logs
@@ -94,11 +132,12 @@ tile-picture: $(TILE_DIR)/6_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/6_place.def PICTURE=doc/pictures/hisq_tile_place.png PICTURE_RESOLUTION=0.12 \
 	    openroad -no_init -exit flow/picture.tcl >> $(TILE_DIR)/logs/picture.log 2>&1
 
-# abstract and timing views for the cluster, one corner a session
-tile-views: $(TILE_DIR)/6_place.odb
+# abstract and timing views for the cluster, one corner a session, from the final routes and their parasitics
+tile-views: $(TILE_DIR)/12_final.odb
 	@mkdir -p $(TILE_DIR)/views $(TILE_DIR)/logs
 	for corner in SS FF TT; do \
-	    $(tile_layout) SDC_MODE=func SDC_VIEWS=1 CORNER=$$corner STAGE_INPUT=6_place $(LAYOUT) flow/views.tcl \
+	    $(tile_layout) SDC_MODE=func SDC_VIEWS=1 CORNER=$$corner STAGE_INPUT=12_final STAGE_PARASITICS=$(TILE_DIR)/12_final.spef \
+	        $(LAYOUT) flow/views.tcl \
 	        > $(TILE_DIR)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(TILE_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 

@@ -29,6 +29,26 @@ figure that the stage does not have yet.
      - --
      - core 93.96 x 46.98 um, 60.6%
      - 15b2bfd, ``make tile-place tile-report``
+   * - :doc:`tile_route_1`
+     - hisq_tile
+     - GDS, sign-off timing
+     - +39.6 ps
+     - 0
+     - +6.05 ps at FF
+     - 0
+     - 0
+     - core 93.96 x 46.98 um
+     - c7266cd with the routing stages, ``make tile-gds``
+   * - :doc:`tile_signoff_1`
+     - hisq_tile
+     - GDS, whole sign-off, pass
+     - +25.1 ps
+     - 0
+     - +9.2 ps at FF
+     - 0
+     - 0
+     - core 93.96 x 46.98 um, 62.8%
+     - 30e2161 with the routing stages, ``make tile-gds tile-signoff``: SIGNOFF PASS
    * - :doc:`feeder_rule`
      - model
      - stall count

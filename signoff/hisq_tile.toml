@@ -1,9 +1,11 @@
 include = "signoff/hisq_tile.limits.toml"
 design = "designs/hisq_tile.json"
 
+# the routed tile after its ECO, fill and stream; the router's database is given as DEF, which OpenROAD reads
 [files]
 synth = "build/tile/synth/hisq_tile.v"
-def = "build/tile/6_place.def"
+def = "build/tile/12_final.def"
+gds = "build/tile/hisq_tile.gds"
 
 # the SRAMs of the cluster around the tile, for the testbench that runs where the tile stands
 [[macro]]

@@ -1,0 +1,14 @@
+name,figure,value
+hisq_tile,bench_iteration_cycles,21149
+hisq_tile,cell_area_um2,2753.05
+hisq_tile,core_area_um2,4414.24
+hisq_tile,die_area_um2,4619.53
+hisq_tile,excepted_endpoints,0
+hisq_tile,exceptions,2
+hisq_tile,hold_slack_ns,0.009169
+hisq_tile,period_ns,1.176
+hisq_tile,power_mw,5.25149
+hisq_tile,setup_slack_ns,0.025074
+hisq_tile,synth_cells,17078
+hisq_tile,timed_endpoints,9740
+hisq_tile,wire_length_um,92208.3
