@@ -18,30 +18,38 @@ decided something are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is not signed off. Both levels are written at full size and
-placed at 1.176 ns; the testbench passes every run on the RTL; no level
-has a clock tree, routing or GDS yet, so no whole sign-off run exists.
+The design is not signed off as a whole. The tile (`hisq_tile`) is
+routed to GDS and its whole sign-off run gives SIGNOFF PASS. The cluster
+is placed at 1.176 ns with the tiles as hardened blocks; its clock tree,
+routing and whole sign-off are in progress and not part of this status.
+The testbench passes every run on the RTL and on the tile's netlists.
 The RTL is not frozen.
+
+![routed tile](doc/pictures/hisq_tile_final.png)
 
 | target | limit | measured | commit, command |
 |---|---|---|---|
+| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | cf5d88e, `make tile-gds tile-signoff` |
+| tile setup WNS at SS, signed off | 0 | +25.1 ps | cf5d88e, `make tile-signoff` |
+| tile hold WNS at FF, signed off | 0 | +9.2 ps | cf5d88e, `make tile-signoff` |
+| tile static IR drop | at most 0.5% | 0.42% | cf5d88e, `make tile-signoff` |
+| tile SLVT / RVT, routed, after recovery | at most 28% / at least 30% | 2.1% / 92.0% | cf5d88e, `make tile-vt-mix TILE_VT_DESIGN=build/tile/12_final.def` |
+| tile leakage at TT, before / after recovery | reported | 11.04 / 5.80 uW | cf5d88e, `make tile-vt-mix TILE_VT_DESIGN=build/tile/12_final.def TILE_VT_BEFORE=build/tile/10_eco.def` |
 | iteration cycles, testbench workload | at most 21,500 | 21,149 | 692a89e, `signoff run signoff/hisq_cluster.toml --only bench` |
 | iteration cycles, model estimate | at most 21,500 | 21,290 | e999fa7, `python3 model/stalls.py` |
-| tile setup WNS at SS, placed | within 5% of the period (-59 ps) | +59.9 ps | 692a89e, `make tile-place tile-report` |
 | cluster setup WNS at SS, placed | within 5% of the period (-59 ps) | +24.4 ps | 692a89e, `make cluster-place cluster-report` |
 | tile cells, synthesized | ceiling 52,000 | 17,078 | 692a89e, `make tile-synth` |
 | top's own cells, synthesized | ceiling 38,000 | 51,968 (over) | 692a89e, `make cluster-synth` |
-| tile SLVT / RVT, placed | at most 28% / at least 30% | 7.1% / 70.3% | 692a89e, `make tile-vt-mix` |
 | cluster SLVT / RVT, placed | at most 28% / at least 30% | 7.7% / 83.5% | 692a89e, `make cluster-place cluster-report` |
-| tile leakage at TT, placed, before recovery | reported | 0.0132 mW | 692a89e, `make tile-vt-mix` |
 | outer-pass latency to red_sum | at most 18 cycles | 16 | 3468666, RTL count in the vector unit and feeder |
 | cluster outline | 1.4:1, channels at most 10 um | 416.88 x 297.0 um, 1.404:1, channels 9.72 and 9.99 um | e36bcaf, `make cluster-floorplan` |
-| mutants caught, cluster | 85% of 30, 70% of 20 | passes | 692a89e, `make bench-cluster` |
-| mutants caught, tile | 85% of 30, 70% of 20 | 25 of 30 (open) | 692a89e, `make bench-tile` |
+| mutants caught, cluster | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | 7c1ca5d, `make bench-cluster` |
+| mutants caught, tile | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 7c1ca5d, `make bench-tile` |
 
-Setup figures are at SS (0.63 V, 100 C) with 5% on-chip variation and
-35 ps of uncertainty, with ideal clocks. Leakage of the SRAMs rests on
-their typical-only model and is an estimate.
+Setup figures are at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip
+variation and 35 ps of setup and 8 ps of hold uncertainty; placed
+figures have ideal clocks. Leakage and power that include the SRAMs rest
+on their typical-only model and are estimates.
 
 ## Building and testing
 
@@ -63,12 +71,14 @@ with NumPy. Build results go to `build/`.
 
 ## Open items
 
-- No clock tree, routing, GDS or whole sign-off run at either level.
+- The cluster: clock tree, routing, GDS and its whole sign-off (the
+  `levels` check needs the tile's passing run, which exists).
 - The top's own logic is 51,968 cells against the plan's ceiling of
   38,000 (see the specification, *Sizes*).
-- The tile's mutants: 25 of 30 caught, one short of the bar; the
-  survivors are rounding and range corners of the normalizer
-  (`tb/pending`).
-- The cluster's surviving mutants (five) still need better tests.
-- Leakage recovery, flat timing, IR drop and the hand-off views are not
-  done.
+- Five mutants survive at the cluster level; four are argued unreachable
+  and one (a timing-only change in the gather) needs a cycle-exact
+  check of the stall count in the bench.
+- Flat timing across the hierarchy, the cluster's leakage recovery, its
+  IR drop at the bump plan and the hand-off views (cluster GDS, LEF and
+  Liberty) are not done.
+- RTL freeze is not declared.
