@@ -49,6 +49,26 @@ figure that the stage does not have yet.
      - 0
      - core 93.96 x 46.98 um, 62.8%
      - 30e2161 with the routing stages, ``make tile-gds tile-signoff``: SIGNOFF PASS
+   * - :doc:`cluster_route_1`
+     - hisq_cluster
+     - final DEF, on the placed tile's views
+     - +10.8 ps
+     - 0
+     - +7.9 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 115,739 cells
+     - 30e2161 with the cluster's routing stages, ``make cluster-finish CPUS=8-14``
+   * - :doc:`cluster_place_1`
+     - hisq_cluster
+     - detailed placement
+     - +24.4 ps
+     - 0
+     - +20.8 ps
+     - --
+     - --
+     - die 416.88 x 297.0 um, 63.6%
+     - 3468666, ``make cluster-place cluster-report``
    * - :doc:`feeder_rule`
      - model
      - stall count
