@@ -14,12 +14,12 @@ cluster_layout = DESIGN=$(CLUSTER) BUILD=$(CLUSTER_DIR) SETTINGS=$(CLUSTER_SETTI
 cluster_check = PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=$(CLUSTER_SETTINGS) TILE_VIEWS=$(TILE_VIEWS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-power-grid cluster-scan-swap cluster-place-global cluster-scan-stitch \
-	cluster-place cluster-ci cluster-report cluster-bumps cluster-check-bumps cluster-check-floorplan \
+	cluster-place cluster-cts cluster-global-route cluster-route cluster-eco cluster-recover cluster-finish cluster-gds cluster-signoff cluster-ci cluster-report cluster-bumps cluster-check-bumps cluster-check-floorplan \
 	cluster-check-floorplan-fault cluster-early
 
 # synthesis of the top; the tile and the SRAMs are cells of their Liberty views
 $(CLUSTER_DIR)/stamps/synth: $(CLUSTER_RTL) tools/synth.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_MACRO_LIBERTY) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(SYNTHESIZE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(CLUSTER_RTL)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(SYNTH_TOOL) $(THREADS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(CLUSTER_RTL)
 
 $(CLUSTER_DIR)/synth/$(CLUSTER).v: $(CLUSTER_DIR)/stamps/synth
 	@mkdir -p $(CLUSTER_DIR)/logs
@@ -31,14 +31,15 @@ $(CLUSTER_DIR)/synth/$(CLUSTER).v: $(CLUSTER_DIR)/stamps/synth
 
 cluster-synth: $(CLUSTER_DIR)/synth/$(CLUSTER).v
 
-# $(call cluster-stage,NAME,OUTPUT,INPUT CHECKPOINT,SCRIPT,FILES)
+# the stamp leaves out the cores that a run is pinned to, so CPUS may differ between runs
+# $(call cluster-stage,NAME,OUTPUT,INPUT CHECKPOINT,SCRIPT,FILES,ENVIRONMENT)
 define cluster-stage
 $(CLUSTER_DIR)/stamps/$(1): $(if $(3),$(CLUSTER_DIR)/$(3).odb,$(CLUSTER_DIR)/synth/$(CLUSTER).v) $(4) $(5) $(CLUSTER_FLOW_COMMON) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS) $(6)
 
 $(CLUSTER_DIR)/$(2).odb: $(CLUSTER_DIR)/stamps/$(1)
 	@mkdir -p $(CLUSTER_DIR)/logs
-	$$(cluster_layout) STAGE_INPUT=$(3) $$(LAYOUT) $(4) > $(CLUSTER_DIR)/logs/$(1).log 2>&1 \
+	$$(cluster_layout) $(6) STAGE_INPUT=$(3) $$(LAYOUT) $(4) > $(CLUSTER_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 30 $(CLUSTER_DIR)/logs/$(1).log; exit 1; }
 endef
 
@@ -49,12 +50,44 @@ $(eval $(call cluster-stage,place_global,4_place_global,3_scan_swap,flow/place_g
 $(eval $(call cluster-stage,scan_stitch,5_scan_stitch,4_place_global,flow/cluster/scan_stitch.tcl,$(CLUSTER_SETTINGS)/scan.tcl))
 $(eval $(call cluster-stage,place_detail,6_place,5_scan_stitch,flow/place_detail.tcl,$(CLUSTER_SETTINGS)/place.tcl $(CLUSTER_SETTINGS)/floorplan.tcl))
 
+# from the clock tree on, both corners in each session, and the constraints with the tree built
+CLUSTER_LATE_COMMON := flow/cluster/load.tcl $(CLUSTER_SETTINGS)/floorplan.tcl $(TILE_VIEWS)/$(TILE)_ff.lib
+$(eval $(call cluster-stage,cts,7_cts,6_place,flow/cluster/cts.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/cts.tcl $(CTS_HOOK),STAGE_HOOK=$(CTS_HOOK)))
+$(eval $(call cluster-stage,global_route,8_global_route,7_cts,flow/cluster/global_route.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call cluster-stage,route,9_route,8_global_route,flow/cluster/route.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call cluster-stage,eco,10_eco,9_route,flow/cluster/eco.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call cluster-stage,recover,11_recover,10_eco,flow/cluster/recover.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call cluster-stage,finish,12_final,11_recover,flow/cluster/finish.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl $(FINISH_HOOK),CLOCK_TREE_BUILT=1 STAGE_HOOK=$(FINISH_HOOK)))
+
+# the final DEF streamed with the kit's cells and the tile's own layout; the SRAMs have none and stay black boxes
+CLUSTER_GDS := $(CLUSTER_DIR)/$(CLUSTER).gds
+$(CLUSTER_DIR)/stamps/gds: $(CLUSTER_DIR)/12_final.odb flow/cluster/gds.py $(TILE_GDS) $(TILE_VIEWS)/$(TILE).lef FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(CLUSTER_GDS): $(CLUSTER_DIR)/stamps/gds
+	$(PIN) $(PYTHON_EXE) flow/cluster/gds.py --def $(CLUSTER_DIR)/12_final.def --top $(CLUSTER) \
+	    --technology $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS) $(CLUSTER_MACRO_LEF)) \
+	    $(addprefix --cells ,$(KIT_GDS) $(TILE_GDS)) --black-box fakeram_256x128 --out $@ > $(CLUSTER_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 30 $(CLUSTER_DIR)/logs/gds.log; exit 1; }
+	cat $(CLUSTER_DIR)/logs/gds.log
+
+# The whole sign-off of the cluster takes much of the machine's memory: start it alone, on four cores.
+cluster-signoff: $(CLUSTER_GDS)
+	$(PIN) signoff run signoff/$(CLUSTER).toml -j 4 --out build/signoff/$(CLUSTER)
+
 cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
 cluster-power-grid: $(CLUSTER_DIR)/2_power_grid.odb
 cluster-scan-swap: $(CLUSTER_DIR)/3_scan_swap.odb
 cluster-place-global: $(CLUSTER_DIR)/4_place_global.odb
 cluster-scan-stitch: $(CLUSTER_DIR)/5_scan_stitch.odb
 cluster-place: $(CLUSTER_DIR)/6_place.odb
+cluster-cts: $(CLUSTER_DIR)/7_cts.odb
+cluster-global-route: $(CLUSTER_DIR)/8_global_route.odb
+cluster-route: $(CLUSTER_DIR)/9_route.odb
+cluster-eco: $(CLUSTER_DIR)/10_eco.odb
+cluster-recover: $(CLUSTER_DIR)/11_recover.odb
+cluster-finish: $(CLUSTER_DIR)/12_final.odb
+cluster-gds: $(CLUSTER_GDS)
 cluster-ci: cluster-place-global
 
 # timing, cells and utilization of the placed cluster, in each mode
@@ -90,6 +123,40 @@ cluster-check-floorplan-fault: $(CLUSTER_DIR)/6_place.odb
 cluster-early: $(CLUSTER_DIR)/6_place.odb
 	signoff run signoff/$(CLUSTER).toml --early $(CLUSTER_DIR)/6_place.def --out build/signoff_early_cluster
 
-# the tile's views, one corner a session, typical too for the cluster's sign-off
-$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib &: $(TILE_DIR)/6_place.odb
+# the routed tile's views, one corner a session, typical too for the cluster's sign-off
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib &: $(TILE_DIR)/12_final.odb
 	$(MAKE) tile-views
+
+# flat timing across the levels: both final netlists, each level's parasitics, the tile's under each copy
+FLAT_DIR := $(CLUSTER_DIR)/flat_timing
+FLAT_CLUSTER_NETLIST ?= $(CLUSTER_DIR)/12_final.v
+FLAT_CLUSTER_SPEF ?= $(CLUSTER_DIR)/12_final.spef
+FLAT_TILE_NETLIST ?= $(TILE_DIR)/12_final.v
+FLAT_TILE_SPEF ?= $(TILE_DIR)/12_final.spef
+flat_timing = FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF) \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF)
+
+.PHONY: cluster-flat-timing cluster-flat-timing-fault cluster-stage-picture
+
+cluster-flat-timing: $(CLUSTER_DIR)/12_final.odb
+	@mkdir -p $(FLAT_DIR)
+	for mode in func shift; do \
+	    $(flat_timing) FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_DIR)/$$mode.rpt $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1 \
+	        || { grep -E "^(Error|flat timing)" $(FLAT_DIR)/$$mode.log; cat $(FLAT_DIR)/$$mode.rpt 2> /dev/null; exit 1; }; \
+	done
+	cat $(FLAT_DIR)/func.rpt $(FLAT_DIR)/shift.rpt
+
+# a tile SPEF whose net the tile does not have must stop the flat timing
+cluster-flat-timing-fault: $(CLUSTER_DIR)/12_final.odb
+	@mkdir -p $(FLAT_DIR)
+	! $(flat_timing) FLAT_TILE_SPEF=tests/cases/flat_timing/bad_tile.spef FLAT_MODE=func FLAT_REPORT=$(FLAT_DIR)/fault.rpt \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/fault.log 2>&1
+	grep -E "flat timing: cannot read: .*bad_tile.spef: there is no net" $(FLAT_DIR)/fault.log
+
+# a picture of any stage, STAGE=12_final by default, for reading congestion and placement
+STAGE ?= 12_final
+cluster-stage-picture: $(CLUSTER_DIR)/$(STAGE).odb
+	@mkdir -p $(CLUSTER_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/$(STAGE).def PICTURE=$(CLUSTER_DIR)/pictures/$(STAGE).png \
+	    PICTURE_RESOLUTION=0.1 PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" $(PIN) openroad -no_init -exit flow/picture.tcl \
+	    > $(CLUSTER_DIR)/logs/stage_picture.log 2>&1

@@ -3,10 +3,12 @@ design = "designs/hisq_cluster.json"
 
 [vars]
 tile = "build/tile"
+tile_views = "build/tile/views"
 
 [files]
 synth = "build/cluster/synth/hisq_cluster.v"
-def = "build/cluster/6_place.def"
+def = "build/cluster/12_final.def"
+gds = "build/cluster/hisq_cluster.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +25,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 # the tile as hardened at its own level, with its own sign-off run
 [[macro]]
 name = "hisq_tile"
-lef = "$tile/views/hisq_tile.lef"
+lef = "$tile_views/hisq_tile.lef"
 gds = "$tile/hisq_tile.gds"
-lib = { slow = "$tile/views/hisq_tile_ss.lib", typical = "$tile/views/hisq_tile_tt.lib", fast = "$tile/views/hisq_tile_ff.lib" }
+lib = { slow = "$tile_views/hisq_tile_ss.lib", typical = "$tile_views/hisq_tile_tt.lib", fast = "$tile_views/hisq_tile_ff.lib" }
 report = "build/signoff/hisq_tile/report.json"
 
 # resets: each pin enters two-stage synchronizers only, on clk in the top and on cfg_clk in the register port

@@ -5,7 +5,10 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # scan_en is timed on clk alone; where it reaches the cfg_clk side the crossing bound holds it
-set_input_delay {*}$core_outside -max $core_scan_budget [get_ports scan_en]
+if {![info exists scan_enable_budget]} {
+    set scan_enable_budget $core_scan_budget
+}
+set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs

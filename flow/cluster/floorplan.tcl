@@ -71,13 +71,14 @@ dict for {name slot} $tile_slots {
 set sram_step [expr {ceil($sram_width / $site_width - 1e-6) * $site_width}]
 set east_offset [expr {round(($sram_width + $sram_channel) / $site_width) * $site_width}]
 set pair_channel [expr {$east_offset - $sram_width}]
-set pair_width [expr {$east_offset + $sram_step}]
+set pair_gap [expr {ceil($sram_pair_gap / $site_width - 1e-6) * $site_width}]
+set pair_width [expr {$east_offset + $sram_step + $pair_gap}]
 set band_width [expr {[llength $sram_pairs] * $pair_width}]
 set channel_width [expr {[whole $tile_channel $site_width] * $site_width}]
 set grid_width [expr {$columns * $tile_width + ($columns - 1) * $channel_width}]
 set core_width [expr {ceil(max($band_width, $grid_width) / $site_width - 1e-6) * $site_width}]
-puts [format "floorplan: band %d pairs x (%.3f + %.3f channel + %.3f, each SRAM on the site grid) = %.3f um" \
-    [llength $sram_pairs] $sram_width $pair_channel $sram_step $band_width]
+puts [format "floorplan: band %d pairs x (%.3f + %.3f channel + %.3f, each SRAM on the site grid, + %.3f gap) = %.3f um" \
+    [llength $sram_pairs] $sram_width $pair_channel $sram_step $pair_gap $band_width]
 puts [format "floorplan: tile grid %d x %.3f + %d x %.3f channel = %.3f um" \
     $columns $tile_width [expr {$columns - 1}] $channel_width $grid_width]
 puts [format "floorplan: core width max(%.3f, %.3f) on the site grid = %.3f um" $band_width $grid_width $core_width]
@@ -237,12 +238,17 @@ dict for {name slot} $tile_slots {
 }
 puts [format "floorplan: tiles blocked to placement, and to routing above %.3f um of pins" [microns $keep_out]]
 
-# pin channels between the SRAMs of a pair, left to buffers
+# pin channels between the SRAMs of a pair, left to buffers; the gaps between pairs take no cell
+set previous ""
 foreach pair $sram_pairs {
     set west [[dict get $srams [lindex $pair 0]] getBBox]
     set east [[dict get $srams [lindex $pair 1]] getBBox]
     set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$east yMax]]
     $blockage setSoft
+    if {$previous ne ""} {
+        odb::dbBlockage_create $block [$previous xMax] [$previous yMin] [$west xMin] [$west yMax]
+    }
+    set previous $east
 }
 
 # pins

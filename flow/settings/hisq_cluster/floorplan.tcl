@@ -9,7 +9,10 @@ set edge_margin 1.08
 set sram_master fakeram_256x128
 set sram_name_pattern {u_sram_([xrpqt])([0-3])}
 set sram_pairs {{x0 x1} {x2 x3} {r0 r1} {p0 p1} {t0 t1} {t2 t3} {p2 p3} {r2 r3} {q0 q1} {q2 q3}}
-set sram_channel 8.0
+set sram_channel 7.8
+
+# SRAMs of neighbouring pairs keep apart, since their M4 obstructions reach their edges
+set sram_pair_gap 0.2
 
 # logic strip under the band, tile grid under the strip, link strip along the south edge
 set strip_height 30.0

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] load.tcl]
+source $settings/floorplan.tcl
+source $settings/route.tcl
+set reports $build/reports/12_final
+file mkdir $reports
+
+check_placement
+global_connect
+check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+check_constraints
+
+# the router's own check of the final wiring, which must find nothing
+drt::check_drc -output_file $reports/drc.rpt
+set markers [count_violations $reports/drc.rpt]
+if {$markers} {
+    error "final wiring has $markers routing rule markers, listed in $reports/drc.rpt"
+}
+if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+    source $::env(STAGE_HOOK)
+}
+
+save_stage 12_final
+set physical [list $tap_cell]
+foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+        if {[$cell getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match DECAP* [$cell getName]]} {
+            lappend physical [$cell getName]
+        }
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $build/12_final.v
+
+# parasitics for the flat timing across the levels
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/12_final.spef
+read_spef $build/12_final.spef
+report_clock_arrivals $reports/clock.rpt
+report_stage $reports
