@@ -20,8 +20,11 @@ decided something are recorded in [runs/](runs/runs.rst).
 
 The design is not signed off as a whole. The tile (`hisq_tile`) is
 routed to GDS and its whole sign-off run gives SIGNOFF PASS. The cluster
-is placed at 1.176 ns with the tiles as hardened blocks; its clock tree,
-routing and whole sign-off are in progress and not part of this status.
+is placed at 1.176 ns with the tiles as hardened blocks and routed with
+no router marker on the placed tile's views (see
+[runs/cluster_route_1.rst](runs/cluster_route_1.rst)); its whole
+sign-off has not completed, and flat timing across the two levels does
+not meet yet.
 The testbench passes every run on the RTL and on the tile's netlists.
 The RTL is not frozen.
 
@@ -71,8 +74,11 @@ with NumPy. Build results go to `build/`.
 
 ## Open items
 
-- The cluster: clock tree, routing, GDS and its whole sign-off (the
-  `levels` check needs the tile's passing run, which exists).
+- The cluster: a clock tree built on the routed tile's views, so that
+  each tile pin leads by the tile's insertion delay (flat timing on the
+  first route: setup -195 ps, hold -85 ps), then GDS and its whole
+  sign-off (the `levels` check needs the tile's passing run, which
+  exists).
 - The top's own logic is 51,968 cells against the plan's ceiling of
   38,000 (see the specification, *Sizes*).
 - Five mutants survive at the cluster level; four are argued unreachable
