@@ -51,7 +51,7 @@ $(eval $(call cluster-stage,scan_stitch,5_scan_stitch,4_place_global,flow/cluste
 $(eval $(call cluster-stage,place_detail,6_place,5_scan_stitch,flow/place_detail.tcl,$(CLUSTER_SETTINGS)/place.tcl $(CLUSTER_SETTINGS)/floorplan.tcl))
 
 # from the clock tree on, both corners in each session, and the constraints with the tree built
-CLUSTER_LATE_COMMON := flow/cluster/load.tcl $(CLUSTER_SETTINGS)/floorplan.tcl $(TILE_VIEWS)/$(TILE)_ff.lib
+CLUSTER_LATE_COMMON := flow/cluster/load.tcl $(CLUSTER_SETTINGS)/floorplan.tcl $(CLUSTER_SETTINGS)/place.tcl $(TILE_VIEWS)/$(TILE)_ff.lib
 $(eval $(call cluster-stage,cts,7_cts,6_place,flow/cluster/cts.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/cts.tcl $(CTS_HOOK),STAGE_HOOK=$(CTS_HOOK)))
 $(eval $(call cluster-stage,global_route,8_global_route,7_cts,flow/cluster/global_route.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl,CLOCK_TREE_BUILT=1))
 $(eval $(call cluster-stage,route,9_route,8_global_route,flow/cluster/route.tcl,$(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl,CLOCK_TREE_BUILT=1))

@@ -69,6 +69,26 @@ figure that the stage does not have yet.
      - --
      - die 416.88 x 297.0 um, 63.6%
      - 3468666, ``make cluster-place cluster-report``
+   * - :doc:`cluster_route_2`
+     - hisq_cluster
+     - GDS, on the routed tile's views, flat timing
+     - +12.1 ps (flat +10.3 ps)
+     - 0
+     - +11.8 ps at FF (flat +9.3 ps)
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 110,450 cells
+     - 9285a21 with the changes of the record, ``make cluster-gds cluster-flat-timing cluster-vt-mix CPUS=8-14``
+   * - :doc:`cluster_signoff_1`
+     - hisq_cluster
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +23.5 ps
+     - 0
+     - +12.0 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 65.7%
+     - 9285a21 with the changes of the record, ``signoff run signoff/hisq_cluster.toml -j 4 --record``
    * - :doc:`feeder_rule`
      - model
      - stall count

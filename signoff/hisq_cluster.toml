@@ -73,7 +73,7 @@ names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "addresses are byte addresses of 32-bit registers, whose bits 1 and 0 are ignored (HISQ cluster interface, Register port)"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "every flop is swapped to its scan twin after the floorplan and stitched by location into 16 chains on clk, each ending in a tile chain, and one on cfg_clk; the RTL joins the tiles' chains straight to the ports and ties scan_out[16] low"
+reason = "every flop is swapped to its scan twin after the floorplan and stitched by location into 16 chains on clk, each ending in a tile chain, and one on cfg_clk; the RTL joins the tiles' chains straight to the ports and ties scan_out[16] low. Each tile's scan inputs then come from the last top flop of its chain, and the tile reads them only while scan_en is high, so in func mode they are held"

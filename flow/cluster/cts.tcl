@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $settings/floorplan.tcl
 source $settings/cts.tcl
+source $settings/place.tcl
 set reports $build/reports/7_cts
 file mkdir $reports
 
@@ -121,6 +122,25 @@ foreach pair $sram_pairs {
     puts [format "cts: SRAMs %s from %s, %.1f ps against the registers' %.1f ps" $pair [$net getName] $arrival $want]
     incr index
 }
+
+# Ports whose loads the port buffering left alone, such as the reset pins into their synchronizers,
+# get a buffer of their own, so that every port that switches meets a cell of known drive. The
+# buffer is kept from the repairs, which would take it out again where it costs setup slack.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getMaster] : [continue]} }]
+    if {![llength $loads] || ([llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]])} continue
+    set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer_$name -net_name port_net_$name
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+    puts "cts: [$bterm getName] buffered"
+}
+
 global_connect
 detailed_placement
 

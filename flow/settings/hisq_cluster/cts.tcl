@@ -16,7 +16,7 @@ set sram_feed_reach 120.0
 set sram_branch_delay 75.0
 set sram_feed_delay 0.2
 set sram_clock_tolerance 5.0
-set sram_feed_trials 12
+set sram_feed_trials 30
 
 # repair after the tree, in ps
 set setup_margin 15
