@@ -18,15 +18,21 @@ decided something are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The design is not signed off as a whole. The tile (`hisq_tile`) is
-routed to GDS and its whole sign-off run gives SIGNOFF PASS. The cluster
-is placed at 1.176 ns with the tiles as hardened blocks and routed with
-no router marker on the placed tile's views (see
-[runs/cluster_route_1.rst](runs/cluster_route_1.rst)); its whole
-sign-off has not completed, and flat timing across the two levels does
-not meet yet.
-The testbench passes every run on the RTL and on the tile's netlists.
-The RTL is not frozen.
+Both levels have a whole sign-off run that ends SIGNOFF PASS: the tile
+(`hisq_tile`, commit cf5d88e, `make tile-signoff`) and the cluster
+(`hisq_cluster`, commit a085daa, see
+[runs/cluster_signoff_1.rst](runs/cluster_signoff_1.rst)). The cluster's
+run read the routed tile's views from a scratch folder
+(`-D tile_views=...`), because `build/tile/views` was not yet rewritten
+from the routed tile; run `make tile-views` before `make cluster-signoff`.
+No single `make signoff` from a clean checkout has been run, the RTL is
+not frozen and the hand-off views are not written, so the design is not
+released. Cluster figures: setup +23.5 ps at SS, hold +12.0 ps at FF,
+IR drop 0.96% against 1.5%, flat timing across both levels +10.3 ps setup
+and +9.3 ps hold at FF, SLVT 4.0% and RVT 92.4% of the top's own cells
+after recovery, leakage of the top's own cells 0.141 mW before recovery
+and 0.073 mW after (2.70 mW with tiles and SRAMs, an estimate since the
+SRAMs have a typical-only model).
 
 ![routed tile](doc/pictures/hisq_tile_final.png)
 
@@ -74,17 +80,14 @@ with NumPy. Build results go to `build/`.
 
 ## Open items
 
-- The cluster: a clock tree built on the routed tile's views, so that
-  each tile pin leads by the tile's insertion delay (flat timing on the
-  first route: setup -195 ps, hold -85 ps), then GDS and its whole
-  sign-off (the `levels` check needs the tile's passing run, which
-  exists).
+- One `make signoff` from a clean checkout to GDS at both levels, with
+  the tile's views written by `make tile-views` from the routed tile.
 - The top's own logic is 51,968 cells against the plan's ceiling of
   38,000 (see the specification, *Sizes*).
 - Five mutants survive at the cluster level; four are argued unreachable
   and one (a timing-only change in the gather) needs a cycle-exact
   check of the stall count in the bench.
-- Flat timing across the hierarchy, the cluster's leakage recovery, its
-  IR drop at the bump plan and the hand-off views (cluster GDS, LEF and
-  Liberty) are not done.
+- The hand-off views (cluster GDS, LEF and Liberty at SS and FF) are not
+  written by make yet. The SRAM clock pins sit within 30 ps of the
+  registers only narrowly (+29.1 ps at SS).
 - RTL freeze is not declared.
