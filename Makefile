@@ -188,3 +188,9 @@ cluster-picture: $(CLUSTER_DIR)/6_place.odb $(TILE_VIEWS)/$(TILE).lef
 tile-picture-final: $(TILE_DIR)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/12_final.def PICTURE=doc/pictures/hisq_tile_final.png PICTURE_RESOLUTION=0.12 \
 	    openroad -no_init -exit flow/picture.tcl > $(TILE_DIR)/logs/picture_final.log 2>&1
+
+# the routed cluster's picture in the README
+cluster-picture-final: $(CLUSTER_DIR)/12_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/12_final.def PICTURE=doc/pictures/hisq_cluster_final.png \
+	    PICTURE_RESOLUTION=0.7 PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" openroad -no_init -exit flow/picture.tcl \
+	    > $(CLUSTER_DIR)/logs/picture_final.log 2>&1

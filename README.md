@@ -7,7 +7,7 @@ lattice of 2,048 sites. It is eight identical hop tiles (`hisq_tile`)
 under one top (`hisq_cluster`) with 20 SRAMs, built for ASAP7 at
 850 MHz. A chip carries 16 clusters.
 
-![placed cluster: the SRAM band in the north, eight tiles in a 3 x 3 grid](doc/pictures/hisq_cluster_place.png)
+![routed cluster: the SRAM band in the north, eight tiles in a 3 x 3 grid](doc/pictures/hisq_cluster_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the integration
