@@ -33,12 +33,12 @@ model-test:
 cases-check:
 	python3 model/gen_cases.py --check
 
-# the testbench on the RTL and its mutants, by the sign-off command, at both levels
+# the testbench on the RTL, its coverage and its mutants, by the sign-off command, at both levels
 bench-cluster:
-	$(PIN) signoff run signoff/hisq_cluster.toml --only lock,design,bench,mutants --out build/signoff_bench_cluster
+	$(PIN) signoff run signoff/hisq_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_cluster
 
 bench-tile:
-	$(PIN) signoff run signoff/$(TILE).toml --only lock,design,bench,mutants --out build/signoff_bench_tile
+	$(PIN) signoff run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_tile
 
 # synthesis
 $(TILE_DIR)/stamps/synth: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS) FORCE
@@ -194,3 +194,21 @@ cluster-picture-final: $(CLUSTER_DIR)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/12_final.def PICTURE=doc/pictures/hisq_cluster_final.png \
 	    PICTURE_RESOLUTION=0.7 PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" openroad -no_init -exit flow/picture.tcl \
 	    > $(CLUSTER_DIR)/logs/picture_final.log 2>&1
+
+# a release from the committed files: both levels to GDS with their whole sign-off runs, the tile first,
+# the project's own checks on the routed databases, and the hand-off
+.PHONY: signoff release-checks
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) cluster-signoff
+	$(MAKE) release-checks
+
+release-checks:
+	$(MAKE) tile-vt-mix TILE_VT_DESIGN=$(TILE_DIR)/12_final.def TILE_VT_BEFORE=$(TILE_DIR)/10_eco.def
+	$(MAKE) tile-scan-shift TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v
+	$(MAKE) cluster-vt-mix TILE_VT_DESIGN=$(TILE_DIR)/12_final.def TILE_VT_BEFORE=$(TILE_DIR)/10_eco.def \
+	    CLUSTER_VT_DESIGN=$(CLUSTER_DIR)/12_final.def CLUSTER_VT_BEFORE=$(CLUSTER_DIR)/10_eco.def
+	$(MAKE) cluster-scan-shift CLUSTER_SCAN_NETLIST=$(CLUSTER_DIR)/12_final.v TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v
+	$(MAKE) cluster-flat-timing
+	$(MAKE) bench-four-state
+	$(MAKE) handoff

@@ -61,11 +61,11 @@ $(eval $(call cluster-stage,finish,12_final,11_recover,flow/cluster/finish.tcl,$
 
 # the final DEF streamed with the kit's cells and the tile's own layout; the SRAMs have none and stay black boxes
 CLUSTER_GDS := $(CLUSTER_DIR)/$(CLUSTER).gds
-$(CLUSTER_DIR)/stamps/gds: $(CLUSTER_DIR)/12_final.odb flow/cluster/gds.py $(TILE_GDS) $(TILE_VIEWS)/$(TILE).lef FORCE
+$(CLUSTER_DIR)/stamps/gds: $(CLUSTER_DIR)/12_final.odb flow/gds.py $(TILE_GDS) $(TILE_VIEWS)/$(TILE).lef FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(CLUSTER_GDS): $(CLUSTER_DIR)/stamps/gds
-	$(PIN) $(PYTHON_EXE) flow/cluster/gds.py --def $(CLUSTER_DIR)/12_final.def --top $(CLUSTER) \
+	$(PIN) $(PYTHON_EXE) flow/gds.py --def $(CLUSTER_DIR)/12_final.def --top $(CLUSTER) \
 	    --technology $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(KIT_LEFS) $(CLUSTER_MACRO_LEF)) \
 	    $(addprefix --cells ,$(KIT_GDS) $(TILE_GDS)) --black-box fakeram_256x128 --out $@ > $(CLUSTER_DIR)/logs/gds.log 2>&1 \
 	    || { tail -n 30 $(CLUSTER_DIR)/logs/gds.log; exit 1; }
@@ -160,3 +160,35 @@ cluster-stage-picture: $(CLUSTER_DIR)/$(STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/$(STAGE).def PICTURE=$(CLUSTER_DIR)/pictures/$(STAGE).png \
 	    PICTURE_RESOLUTION=0.1 PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" $(PIN) openroad -no_init -exit flow/picture.tcl \
 	    > $(CLUSTER_DIR)/logs/stage_picture.log 2>&1
+
+# the cluster's own views for the chip, one corner a session, and its constraints in each mode
+CLUSTER_HANDOFF_VIEWS := $(CLUSTER_DIR)/views/$(CLUSTER).lef $(foreach corner,ss ff,$(CLUSTER_DIR)/views/$(CLUSTER)_$(corner).lib) \
+	$(foreach mode,func shift,$(CLUSTER_DIR)/views/$(CLUSTER)_$(mode).sdc)
+$(CLUSTER_DIR)/stamps/views: $(CLUSTER_DIR)/12_final.odb flow/cluster/views.tcl flow/cluster/constraints.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(CLUSTER_HANDOFF_VIEWS) &: $(CLUSTER_DIR)/stamps/views
+	@mkdir -p $(CLUSTER_DIR)/views $(CLUSTER_DIR)/logs
+	for corner in SS FF; do \
+	    $(cluster_layout) SDC_MODE=func SDC_VIEWS=1 CORNER=$$corner CLOCK_TREE_BUILT=1 STAGE_INPUT=12_final \
+	        $(LAYOUT) flow/cluster/views.tcl > $(CLUSTER_DIR)/logs/views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(CLUSTER_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    $(cluster_layout) SDC_MODE=$$mode CORNER=SS CLOCK_TREE_BUILT=1 STAGE_INPUT=12_final \
+	        $(LAYOUT) flow/cluster/constraints.tcl > $(CLUSTER_DIR)/logs/constraints_$$mode.log 2>&1 \
+	        || { tail -n 30 $(CLUSTER_DIR)/logs/constraints_$$mode.log; exit 1; }; \
+	done
+
+.PHONY: cluster-views handoff
+cluster-views: $(CLUSTER_HANDOFF_VIEWS)
+
+# what chip integration takes: layout, abstract, timing views, netlist, parasitics and constraints of the cluster,
+# and the tile's own, which the cluster's GDS and netlist hold
+HANDOFF_DIR := build/handoff
+handoff: $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(TILE_VIEWS)/$(TILE).lef
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(CLUSTER) $(HANDOFF_DIR)/$(TILE)
+	cp $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(CLUSTER_DIR)/12_final.v $(CLUSTER_DIR)/12_final.spef $(HANDOFF_DIR)/$(CLUSTER)/
+	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
+	    $(TILE_GDS) $(TILE_DIR)/12_final.v $(TILE_DIR)/12_final.spef $(HANDOFF_DIR)/$(TILE)/
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS && cat SHA256SUMS

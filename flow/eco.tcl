@@ -4,25 +4,7 @@ source $settings/route.tcl
 source [file join [file dirname [info script]] timing.tcl]
 file mkdir $build/reports/10_eco
 
-# every pin of each signal net with its cell and place, so that a net whose ends an edit changed can be found
-proc net_ends {} {
-    set ends {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set ends [$net getName] [lsort $pins]
-    }
-    return $ends
-}
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layers share} $layer_adjustments {
-    set_global_routing_layer_adjustment $layers $share
-}
+routing_layers $signal_layers $clock_layers $layer_adjustments
 extract_routes 10_eco_before
 report_stage 10_eco_before
 

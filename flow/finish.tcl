@@ -15,9 +15,10 @@ check_constraints
 
 # the router's own check of the final wiring
 drt::check_drc -output_file $build/reports/12_final/drc.rpt
-set channel [open $build/reports/12_final/drc.rpt]
-set markers [regexp -all -line {^violation type} [read $channel]]
-close $channel
+if {![file exists $build/reports/12_final/drc.rpt]} {
+    error "the router's check wrote no report"
+}
+set markers [count_violations $build/reports/12_final/drc.rpt]
 if {$markers} {
     error "final wiring has $markers routing rule markers, listed in $build/reports/12_final/drc.rpt"
 }

@@ -52,9 +52,3 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG*}
 set_dont_use {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
 
 source [file join [file dirname [info script]] procs.tcl]
-
-proc save_stage {name} {
-    global build
-    write_db $build/$name.odb
-    write_def $build/$name.def
-}

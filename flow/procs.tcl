@@ -85,3 +85,44 @@ proc report_cell_mix {file} {
     puts $channel [format "%-5s %7d" taps $physical]
     close $channel
 }
+
+# checkpoint of a stage, as database and DEF
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}
+
+# signal and clock layers, and the share of each layer's tracks that global routing leaves free
+proc routing_layers {signal clock adjustments} {
+    set_routing_layers -signal $signal -clock $clock
+    foreach {layers adjustment} $adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
+
+# each signal net's pins with their cells and places, to find the nets whose ends an edit changed
+proc net_ends {} {
+    set ends {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set ends [$net getName] [lsort $pins]
+    }
+    return $ends
+}
+
+# markers in a report of the router's checker
+proc count_violations {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}

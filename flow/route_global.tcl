@@ -4,10 +4,7 @@ source $settings/route.tcl
 source [file join [file dirname [info script]] timing.tcl]
 file mkdir $build/reports/8_route_global
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layers share} $layer_adjustments {
-    set_global_routing_layer_adjustment $layers $share
-}
+routing_layers $signal_layers $clock_layers $layer_adjustments
 global_route -congestion_report_file $build/reports/8_route_global/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 8_route_global_before_repair

@@ -4,25 +4,7 @@ source $settings/route.tcl
 set reports $build/reports/10_eco
 file mkdir $reports
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layers adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-
-# each signal net's pins with their cells and places, to find the nets whose ends an edit changed
-proc net_ends {} {
-    set ends {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set ends [$net getName] [lsort $pins]
-    }
-    return $ends
-}
+routing_layers $signal_layers $clock_layers $layer_adjustments
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 file mkdir $reports/routed

@@ -14,6 +14,9 @@ check_constraints
 
 # the router's own check of the final wiring, which must find nothing
 drt::check_drc -output_file $reports/drc.rpt
+if {![file exists $reports/drc.rpt]} {
+    error "the router's check wrote no report"
+}
 set markers [count_violations $reports/drc.rpt]
 if {$markers} {
     error "final wiring has $markers routing rule markers, listed in $reports/drc.rpt"

@@ -5,9 +5,13 @@ set settings $::env(SETTINGS)
 set_thread_count $::env(THREADS)
 
 # Both sign-off corners stay loaded from the clock tree on, so that hold is repaired at SS and FF
-# in one session. Views of a block are read one corner each, as they were written.
+# in one session. Views of a block are read one corner each, as they were written, and the
+# cluster's own views are written so too.
 set corners {SS FF}
-set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corners [list $::env(CORNER)]
+}
+set corner [lindex $corners 0]
 define_corners {*}$corners
 source $settings/macros.tcl
 foreach scene $corners {
@@ -48,9 +52,3 @@ set_dont_use {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t
 
 source [file join [file dirname [info script]] .. procs.tcl]
 source [file join [file dirname [info script]] procs.tcl]
-
-proc save_stage {name} {
-    global build
-    write_db $build/$name.odb
-    write_def $build/$name.def
-}

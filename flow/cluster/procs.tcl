@@ -160,14 +160,3 @@ proc report_stage {reports} {
     close $channel
     puts [exec cat $reports/summary.rpt]
 }
-
-# markers in a report of the router's checker
-proc count_violations {file} {
-    if {![file exists $file]} {
-        return 0
-    }
-    set channel [open $file]
-    set count [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    return $count
-}

@@ -4,10 +4,7 @@ source $settings/route.tcl
 set reports $build/reports/9_route
 file mkdir $reports
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layers adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
+routing_layers $signal_layers $clock_layers $layer_adjustments
 
 # fillers first, so that the router sees every cell; the guides follow from a fresh global route
 filler_placement $filler_cells
