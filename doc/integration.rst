@@ -8,17 +8,32 @@ in *HISQ cluster interface*.
 Views
 -----
 
-=========================  =================================================
-view                       content
-=========================  =================================================
-GDS                        the cluster with its tiles and SRAMs merged
-LEF                        abstract with pins, obstructions up to M7, and the
-                           supply straps on M8 and M9
-Liberty                    SS (0.63 V, 100 C) and FF timing models
-netlist                    the final Verilog netlist of the cluster and tile
-SPEF                       parasitics of the cluster and of the tile
-SDC                        functional and scan-shift constraints
-=========================  =================================================
+``make handoff`` builds both levels from the committed files and
+gathers the views below in ``build/handoff/``, with a SHA256SUMS file.
+Each Liberty view is written in a session that has only its own corner
+loaded, from constraints without port driving cells.
+
+==============================  ==============================================
+file                            content
+==============================  ==============================================
+``hisq_cluster.gds``            the cluster with its tiles merged; the SRAMs
+                                are empty cells of the kit's macro name
+``hisq_cluster.lef``            abstract with pins, obstructions up to M7, and
+                                the supply straps on M8 and M9
+``hisq_cluster_ss.lib``,        timing models at SS (0.63 V, 100 C) and FF
+``hisq_cluster_ff.lib``
+``12_final.v``,                 final netlist and parasitics of the cluster
+``12_final.spef``
+``hisq_cluster_func.sdc``,      functional and scan-shift constraints as the
+``hisq_cluster_shift.sdc``      sign-off reads them, written out flat
+``hisq_tile/*``                 the tile's GDS, LEF, Liberty at SS, FF and TT,
+                                netlist and parasitics, which flat timing needs
+==============================  ==============================================
+
+The timing models leave out the clock-crossing bounds, which are
+``set_max_delay`` between the two clocks, so a path that crosses inside
+the cluster does not appear in them. Timing across the cluster's edge is
+complete: every port is registered on its own clock.
 
 Clocks and resets
 -----------------

@@ -10,9 +10,9 @@ both are high, and a sender holds its valid and data until then.
 Ports
 -----
 
-===================  ===  =====  =======  ====  ======================================
-port                 dir  width  clock    edge  function
-===================  ===  =====  =======  ====  ======================================
+===================  ===  =====  =======  =====  ======================================
+port                 dir  width  clock    edge   function
+===================  ===  =====  =======  =====  ======================================
 clk                  in   1      --       south  core clock (middle of the edge)
 cfg_clk              in   1      --       west   configuration clock
 rst_n                in   1      --       west   core reset, active low
@@ -41,7 +41,7 @@ reg_ack              out  1      cfg_clk  west   one-cycle acknowledge
 scan_en              in   1      both     west   scan shift enable
 scan_in              in   17     both     west   chains 0 to 15 on clk, 16 on cfg_clk
 scan_out             out  17     both     west   chains 0 to 15 on clk, 16 on cfg_clk
-===================  ===  =====  =======  ====  ======================================
+===================  ===  =====  =======  =====  ======================================
 
 Port timing
 ~~~~~~~~~~~

@@ -154,15 +154,15 @@ negates the product. The outer pass negates every link hop once more
 (its pass-level sign), and its mass hop is neither conjugated nor
 negated:
 
-==========  =========  ========  =========
-pass        hop        conjugate negate
-==========  =========  ========  =========
-inner       forward    no        no
-inner       backward   yes       yes
-outer       forward    no        yes
-outer       backward   yes       no
-outer       mass       no        no
-==========  =========  ========  =========
+=====  ========  =========  ======
+pass   hop       conjugate  negate
+=====  ========  =========  ======
+inner  forward   no         no
+inner  backward  yes        yes
+outer  forward   no         yes
+outer  backward  yes        no
+outer  mass      no         no
+=====  ========  =========  ======
 
 The inner pass thus computes ``t = D p`` on odd sites and the outer pass
 ``q = 4m^2 p - D t`` on even sites, where
@@ -218,15 +218,14 @@ Iteration and passes
 A solve runs ITERATIONS CG iterations on fields x, r and p that were
 loaded beforehand (r and p hold ``b - A x``). An iteration is four
 passes; the array advances one beat per cycle unless it stalls.
-
-==========  =================================  ==========  =======  ===============
-pass        work                               reads       writes   beats
-==========  =================================  ==========  =======  ===============
-inner hop   t = D p on odd sites               p, halo     t        128 x 48 + 43
-outer hop   q = 4m^2 p - D t on even sites     t, p, halo  q        128 x 51 + 45
-update      x' = x + alpha p, r' = r - alpha q x, p, r, q  x, r     1,024 x 18 / N
-direction   p' = r + beta p                    r, p        p        1,024 x 6 / N
-==========  =================================  ==========  =======  ===============
+=========  ==================================  ==========  ======  ==============
+pass       work                                reads       writes  beats
+=========  ==================================  ==========  ======  ==============
+inner hop  t = D p on odd sites                p, halo     t       128 x 48 + 43
+outer hop  q = 4m^2 p - D t on even sites      t, p, halo  q       128 x 51 + 45
+update     x' = x + alpha p, r' = r - alpha q  x, p, r, q  x, r    1,024 x 18 / N
+direction  p' = r + beta p                     r, p        p       1,024 x 6 / N
+=========  ==================================  ==========  ======  ==============
 
 After the outer pass the cluster sends its partial ``p . q`` on the
 reduction port and waits for alpha; after the update pass it sends
@@ -324,17 +323,16 @@ Tile
 A tile takes one beat per cycle while ``beat_valid`` is high and
 accumulates a site's hops back to back. It has no backpressure and holds
 no SRAM. Every tile input and output is registered at the tile's edge.
-
-=========  ==============================================================
-stage      content
-=========  ==============================================================
-input      beat registers at the pins: column, component, exponent, controls
-multiply   12 signed 16 x 16 multipliers, two cycles
-align      conjugate select and sums, negation, right shift by ``R - e``
-accumulate six 40-bit accumulators and ``R``, closed in one cycle
-normalize  leading-one search, shift, rounding, exponent, saturation (2 cycles)
-output     registered site word, status and ``result_valid``
-=========  ==============================================================
+==========  ====================================================================
+stage       content
+==========  ====================================================================
+input       beat registers at the pins: column, component, exponent, controls
+multiply    12 signed 16 x 16 multipliers, two cycles
+align       conjugate select and sums, negation, right shift by ``R - e``
+accumulate  six 40-bit accumulators and ``R``, closed in one cycle
+normalize   leading-one search, shift, rounding, exponent, saturation (2 cycles)
+output      registered site word, status and ``result_valid``
+==========  ====================================================================
 
 The running exponent is updated on the first beat of each hop, one stage
 ahead of the accumulators, and the accumulator shift for a larger
@@ -478,9 +476,9 @@ Clocks, resets and modes
 name        kind                                          value
 ==========  ============================================  ===========================
 clk         core clock                                    1.176 ns (func), 10 ns (shift)
-cfg_clk     configuration clock, asynchronous to clk     5.0 ns (func), 10 ns (shift)
-rst_n       core reset, active low, asynchronous at pin  synchronized in the top
-cfg_rst_n   configuration reset, active low              synchronized on cfg_clk
+cfg_clk     configuration clock, asynchronous to clk      5.0 ns (func), 10 ns (shift)
+rst_n       core reset, active low, asynchronous at pin   synchronized in the top
+cfg_rst_n   configuration reset, active low               synchronized on cfg_clk
 scan_en     scan enable                                   0 in func, 1 in shift
 ==========  ============================================  ===========================
 
@@ -539,16 +537,17 @@ Synchronizers are behind the wrapper ``sync_cell``.
 Sizes
 -----
 
-The sizes below come from the first synthesis of each level at SS with
-the three threshold flavors (``make tile-synth cluster-synth``), and the
-last row from the placed levels (``make tile-place cluster-place``): eight
-tiles of 18,145 cells and the top's 79,474.
+The synthesized sizes below are the cells of each level's synthesis at
+SS with the three threshold flavors, buffers and ties aside, as the
+sign-off counts them (``make signoff``, commit de290da, RTL of commit
+30e2161). The last row comes from the placed levels (``make tile-place
+cluster-place``): eight tiles of 18,145 cells and the top's 79,474.
 
 ================================  ===========  ========  ================================
 level                             planned      ceiling   synthesized
 ================================  ===========  ========  ================================
-``hisq_tile``                     26,000       52,000    17,078 (2,364 flops)
-``hisq_cluster``, own logic       19,000       38,000    50,795 (15,330 flops)
+``hisq_tile``                     26,000       52,000    17,076 (2,364 flops)
+``hisq_cluster``, own logic       19,000       38,000    50,814 (15,330 flops)
 all, placed, taps left out        227,000      --        224,634
 ================================  ===========  ========  ================================
 
@@ -589,18 +588,24 @@ Cluster
 ~~~~~~~
 
 The width is set by the SRAM band: ten mirrored pairs of
-``fakeram_256x128``, each ``16.72 + 8.01 + 16.74`` um on the site grid,
-give 414.72 um, so the core is 414.72 um wide and the die 416.88 um.
-The 3 x 3 grid of tile slots is ``3 x 96.12 + 2 x 9.99`` = 308.34 um
-wide and is centered under the band. At 1.4:1 the die is 297.0 um
+``fakeram_256x128``, each ``16.72 + 7.80 + 16.74`` um on the site grid
+with a gap of 0.22 um to the next pair, give 414.72 um, so the core is
+414.72 um wide and the die 416.88 um. The 7.80 um channel between the
+pins of a pair takes the SRAMs' pin wires and their hold buffers, and
+the gap keeps the M4 obstructions of neighboring pairs apart.
+The 3 x 3 grid of tile slots is at most ``3 x 96.12 + 2 x 9.99`` =
+308.34 um wide and is centered under the band. Each column stands at
+the nearest site at which its link pins fall on M5 tracks, the first
+east of its centered place and the others west of a 10 um channel,
+which leaves 9.72 um between columns. At 1.4:1 the die is 297.0 um
 tall (1.404:1 after rounding to rows). From north to south:
 
 =======================  =========  ==============================================
 part                     height     content
 =======================  =========  ==============================================
 SRAM band                84.0 um    pairs x0/x1, x2/x3, r0/r1, p0/p1, t0/t1, t2/t3,
-                                    p2/p3, r2/r3, q0/q1, q2/q3, pins facing an 8 um
-                                    channel, left of each pair MY, right R0
+                                    p2/p3, r2/r3, q0/q1, q2/q3, pins facing a
+                                    7.80 um channel, left of each pair MY, right R0
 logic strip              42.4 um    bank registers, halo FIFO, vector unit, port
                                     registers on its north edge, register port west
 tile grid                164.2 um   tiles 0 to 2 (south row), 3 and 4 (middle row),
@@ -619,6 +624,29 @@ register port, the resets, cfg_clk and scan are on the west edge on M4.
 Signals route on M2 to M7; north-south buses cross tiles on M7, which a
 tile never uses, and east-west buses take the M6 corridors and the
 channels.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outlines below are frozen with the RTL. They are the figures of the
+routed levels in the release run (``make signoff`` at commit de290da).
+Utilization is the area of the placed standard cells, taps included and
+fill left out, and at the cluster also of the tiles and SRAMs, over the
+core.
+
+===================  ====================  ======================================
+figure               ``hisq_tile``         ``hisq_cluster``
+===================  ====================  ======================================
+die                  96.12 x 48.06 um      416.88 x 297.00 um
+core                 93.96 x 46.98 um      414.72 x 294.84 um
+aspect ratio         2.00:1                1.404:1
+utilization          62.8%                 65.7%
+routing layers       M2 to M6              M2 to M7, supply on M8 and M9
+channels             none                  9.72 um between tile columns,
+                                           9.99 um between tile rows,
+                                           7.80 um between the SRAMs of a
+                                           pair, 0.22 um between pairs
+===================  ====================  ======================================
 
 Power grid
 ~~~~~~~~~~

@@ -283,6 +283,41 @@ either reset pin falls, and come within 64 cfg_clk cycles while rst_n is
 high. The five and three edges allow for the synchronizer and the reset
 register between a pin and the logic that it resets.
 
+Feeder rule
+~~~~~~~~~~~
+
+In every solve whose link words are offered without gaps and whose
+halo_out_ready stays high, the testbench replays the feeder rule of the
+specification (*HISQ normal-operator cluster*, Feeder) on each hop pass
+once the words of the pass are in, and compares the replay with the
+handshakes. The handshakes stand for the steps of the feeder as follows:
+
+- beat ``b`` advanced in cycle ``c`` when link word ``b + 3`` was taken
+  in cycle ``c + 2``, because the skid buffer and the slot registers hold
+  the next three words;
+- halo_out read request ``k`` in cycle ``c`` when its word was taken in
+  cycle ``c + 2``;
+- the gather can take halo_in word ``k`` from the cycle after its
+  handshake.
+
+The replay serves the requests by the gather rule, with the bank of each
+halo_out read busy in its cycle and the places of a tile given back by
+each advance. It reports a fault when:
+
+- a beat advances before its link word was taken or before its hop words
+  can be at the tiles;
+- a beat stalls although its link word and hop words are there;
+- halo_out reads while HALO_DEPTH of its words are untaken by the gather;
+- halo_out does not read its next word although fewer are untaken.
+
+The specification leaves free how many cycles a pass takes to start, so
+the replay starts its gather three cycles before the first advance, and
+the last rule applies from the 64th halo_out word of a pass. The last
+three beats of an outer pass are not checked, because the link words
+that would show their advance belong to the next iteration, which the
+link source holds back. The stalls run, with its gaps and its paced
+halo_out_ready, is not replayed.
+
 Throughput figure
 ~~~~~~~~~~~~~~~~~
 
@@ -352,3 +387,82 @@ cell file gives the clock gates their model.
 The same runs are also made in four-state simulation and from a random
 two-state start of the design, whose commands stand in tools/ with those
 of the other tools.
+
+Mutants
+~~~~~~~
+
+The mutant check of the sign-off, with its default draw, leaves the
+survivors below at the cluster and, with the same testbench, at the tile.
+Each of them changes nothing that the ports show under the
+specification, for the reason given, except mutant 100, which shows only
+where the design itself departs from the interface. Mutant 8 survived
+until the feeder rule was replayed.
+
+======  ====================================================  ==============================
+number  mutant                                                result
+======  ====================================================  ==============================
+8       ``hisq_gather``: ``tile_hot[2][2]`` stuck at 1 in     caught by the feeder rule in
+        the same-tile test of window entry 4 against entry 2  the runs workload, light_mass,
+                                                              point_source, extremes,
+                                                              wide_exponents,
+                                                              normalizer_corners, core_reset,
+                                                              cfg_reset and tag_error
+2       ``hisq_vector_square_queue``: the term                survives, never reached
+        ``count == 2`` of ``next_load`` stuck at 0
+4       normalizer of tile 1: bit 22 of component 3 inverted  survives, never reached
+        in ``sticky_next``
+25      ``tile_rst[0]`` stuck at 0                            survives, no effect after a
+                                                              reset of the specified length
+100     ``hisq_sequencer``: ``hop_pass`` stuck at 1           survives, see below
+92      normalizer of the tile: reset of ``word_valid``       survives, no effect after a
+(tile)  lost                                                  reset of two cycles or more
+======  ====================================================  ==============================
+
+Mutant 8 stops the gather at the fifth pending request when it belongs
+to tile 2 and no earlier one does. The gather then takes some halo_in
+words later than the rule allows, which holds halo_out back at its depth
+limit and moves the halo_out words and the stalls of the pass by a few
+cycles. The data and their order stay right, so only the feeder rule
+sees it.
+
+Mutant 2 alters the square queue only in a cycle in which the queue
+holds two r' words, finishes one and receives another. The update pass
+reads one site every six cycles and never stalls, and the queue issues
+the six squares of a word in the two cycles of each site's slot that the
+update products leave free on its lanes. The queue therefore never holds
+more than one word, and nothing at the ports changes the pace of an
+update pass.
+
+Mutant 4 changes the sticky bit of one component only when the leading
+bit of the hop sum is bit 38, the only case in which the sticky mask
+takes bit 22. A hop sum is at most 51 terms of magnitude 2^31 or less,
+which is below 2^37 (*HISQ normal-operator cluster*, Hop arithmetic), so
+that bit of the mask is never set.
+
+Mutant 25 leaves tile 0 without a reset, which would clear the valid
+flags of its pipeline and its running exponent. The top holds the tile's
+beat_valid low from the first cycle of a core reset, which lasts at
+least 31 clk cycles past the synchronizer, so the eight valid flags of
+the tile are low long before the reset ends, as they would be with the
+reset. The running exponent is loaded at the first beat of every site
+before it is used, and a result that leaves the tile during the reset is
+dropped by the top, which is in reset itself.
+
+Mutant 92 leaves word_valid of the tile's normalizer without its reset,
+so that it follows search_valid in every cycle. search_valid is reset,
+so word_valid is low from the second cycle of a reset on, as it is with
+the reset. Its value in the first cycle reaches only result_valid, which
+the same reset holds low. The tile's reset lasts at least 31 cycles.
+
+Mutant 100 keeps the gather, the request lists and the halo_out reads
+enabled outside the hop passes. Outside a hop pass they have no request
+left as long as halo_out has read every word of the pass before the
+array ends it, and the mutant then changes nothing. That is not the case
+when the neighbor clusters run ahead while halo_out_ready is held low
+near the end of a pass. The array then ends the pass, halo_out stops
+reading, and the remaining words of the pass are never sent, while the
+mutant sends some of them before the next pass starts. The interface
+requires one halo_out word for each off-node request (*HISQ cluster
+interface*, Halo words), so a run that shows the mutant fails without it
+too. The mutant stays a survivor until the design sends every word of a
+pass.

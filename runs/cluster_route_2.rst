@@ -19,7 +19,7 @@ and tried again in halves. A first form of it, the repair's own power
 recovery restricted to cells of the same footprint, changed no cell.
 The reset pins, which the port buffering had passed over, get a buffer
 of their own after the tree, kept from the repairs (see
-:doc:`cluster_signoff_1`).
+`cluster_signoff_1 <cluster_signoff_1.rst>`_).
 
 Results
 -------

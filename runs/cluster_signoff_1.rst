@@ -1,7 +1,7 @@
 Cluster, whole sign-off
 =======================
 
-The cluster of :doc:`cluster_route_2` was signed off with ``signoff run
+The cluster of `cluster_route_2 <cluster_route_2.rst>`_ was signed off with ``signoff run
 signoff/hisq_cluster.toml -j 4 --record --out build/signoff/hisq_cluster``
 on seven cores, alone on the machine. The tile's views were those of its
 final database (``-D tile_views=`` a folder of views written from
@@ -53,5 +53,5 @@ most (macros 140.6 mW with the tiles), so power and drop are estimates.
 The deck ran on 252 of the die's 1,260 windows, and 282,271 markers lie
 in the 15 rules that stock blocks break too. Slack is timed with the
 tile's Liberty views; across both levels flat, the project's own script
-reads +10.3 ps setup at SS and +9.3 ps hold at FF (:doc:`cluster_route_2`).
+reads +10.3 ps setup at SS and +9.3 ps hold at FF (`cluster_route_2 <cluster_route_2.rst>`_).
 The figures are written to ``runs/signoff.csv``.

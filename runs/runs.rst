@@ -19,7 +19,7 @@ figure that the stage does not have yet.
      - DRC
      - area
      - commit, command
-   * - :doc:`tile_place_1`
+   * - `tile_place_1 <tile_place_1.rst>`_
      - hisq_tile
      - detailed placement
      - +24.1 ps
@@ -29,7 +29,7 @@ figure that the stage does not have yet.
      - --
      - core 93.96 x 46.98 um, 60.6%
      - 15b2bfd, ``make tile-place tile-report``
-   * - :doc:`tile_route_1`
+   * - `tile_route_1 <tile_route_1.rst>`_
      - hisq_tile
      - GDS, sign-off timing
      - +39.6 ps
@@ -39,7 +39,7 @@ figure that the stage does not have yet.
      - 0
      - core 93.96 x 46.98 um
      - c7266cd with the routing stages, ``make tile-gds``
-   * - :doc:`tile_signoff_1`
+   * - `tile_signoff_1 <tile_signoff_1.rst>`_
      - hisq_tile
      - GDS, whole sign-off, pass
      - +25.1 ps
@@ -49,7 +49,7 @@ figure that the stage does not have yet.
      - 0
      - core 93.96 x 46.98 um, 62.8%
      - 30e2161 with the routing stages, ``make tile-gds tile-signoff``: SIGNOFF PASS
-   * - :doc:`cluster_route_1`
+   * - `cluster_route_1 <cluster_route_1.rst>`_
      - hisq_cluster
      - final DEF, on the placed tile's views
      - +10.8 ps
@@ -59,7 +59,7 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um, 115,739 cells
      - 30e2161 with the cluster's routing stages, ``make cluster-finish CPUS=8-14``
-   * - :doc:`cluster_place_1`
+   * - `cluster_place_1 <cluster_place_1.rst>`_
      - hisq_cluster
      - detailed placement
      - +24.4 ps
@@ -69,7 +69,7 @@ figure that the stage does not have yet.
      - --
      - die 416.88 x 297.0 um, 63.6%
      - 3468666, ``make cluster-place cluster-report``
-   * - :doc:`cluster_route_2`
+   * - `cluster_route_2 <cluster_route_2.rst>`_
      - hisq_cluster
      - GDS, on the routed tile's views, flat timing
      - +12.1 ps (flat +10.3 ps)
@@ -79,7 +79,7 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um, 110,450 cells
      - 9285a21 with the changes of the record, ``make cluster-gds cluster-flat-timing cluster-vt-mix CPUS=8-14``
-   * - :doc:`cluster_signoff_1`
+   * - `cluster_signoff_1 <cluster_signoff_1.rst>`_
      - hisq_cluster
      - GDS, whole sign-off: SIGNOFF PASS
      - +23.5 ps
@@ -89,7 +89,7 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um, 65.7%
      - 9285a21 with the changes of the record, ``signoff run signoff/hisq_cluster.toml -j 4 --record``
-   * - :doc:`feeder_rule`
+   * - `feeder_rule <feeder_rule.rst>`_
      - model
      - stall count
      - --

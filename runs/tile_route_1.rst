@@ -1,7 +1,7 @@
 Tile, first route
 =================
 
-The placed tile of :doc:`tile_place_1` was taken through the clock tree,
+The placed tile of `tile_place_1 <tile_place_1.rst>`_ was taken through the clock tree,
 global and detailed routing, fill and stream with the new stages
 (``flow/cts.tcl`` to ``flow/finish.tcl``) on 8 threads, at first with a
 hold margin of 6 ps in the repair on global routes. Every repair timed

@@ -3,7 +3,7 @@ Tile, routed and signed off
 
 The tile was built from its placement to GDS with ``make tile-gds`` on
 8 threads, with the global-route hold margin at 10 ps after
-:doc:`tile_route_1`, and the whole sign-off ran with ``signoff run
+`tile_route_1 <tile_route_1.rst>`_, and the whole sign-off ran with ``signoff run
 signoff/hisq_tile.toml --out build/signoff/hisq_tile --record`` and
 again with ``make tile-signoff``. The stages from the clock tree to the
 stream took 61 s, of which leakage recovery took 31 s. A whole sign-off
