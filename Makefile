@@ -204,10 +204,8 @@ signoff:
 	$(MAKE) release-checks
 
 release-checks:
-	$(MAKE) tile-vt-mix TILE_VT_DESIGN=$(TILE_DIR)/12_final.def TILE_VT_BEFORE=$(TILE_DIR)/10_eco.def
+	$(MAKE) cluster-vt-mix $(final_vt_mix)
 	$(MAKE) tile-scan-shift TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v
-	$(MAKE) cluster-vt-mix TILE_VT_DESIGN=$(TILE_DIR)/12_final.def TILE_VT_BEFORE=$(TILE_DIR)/10_eco.def \
-	    CLUSTER_VT_DESIGN=$(CLUSTER_DIR)/12_final.def CLUSTER_VT_BEFORE=$(CLUSTER_DIR)/10_eco.def
 	$(MAKE) cluster-scan-shift CLUSTER_SCAN_NETLIST=$(CLUSTER_DIR)/12_final.v TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v
 	$(MAKE) cluster-flat-timing
 	$(MAKE) bench-four-state

@@ -184,11 +184,16 @@ $(CLUSTER_HANDOFF_VIEWS) &: $(CLUSTER_DIR)/stamps/views
 cluster-views: $(CLUSTER_HANDOFF_VIEWS)
 
 # what chip integration takes: layout, abstract, timing views, netlist, parasitics and constraints of the cluster,
-# and the tile's own, which the cluster's GDS and netlist hold
+# the tile's own, which the cluster's GDS and netlist hold, and the Vt-mix and leakage reports of both levels
 HANDOFF_DIR := build/handoff
+final_vt_mix = TILE_VT_DESIGN=$(TILE_DIR)/12_final.def TILE_VT_BEFORE=$(TILE_DIR)/10_eco.def \
+	CLUSTER_VT_DESIGN=$(CLUSTER_DIR)/12_final.def CLUSTER_VT_BEFORE=$(CLUSTER_DIR)/10_eco.def
 handoff: $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(TILE_VIEWS)/$(TILE).lef
+	$(MAKE) cluster-vt-mix $(final_vt_mix)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(CLUSTER) $(HANDOFF_DIR)/$(TILE)
 	cp $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(CLUSTER_DIR)/12_final.v $(CLUSTER_DIR)/12_final.spef $(HANDOFF_DIR)/$(CLUSTER)/
+	cp $(CHECKS_DIR)/cluster/vt_mix.rpt $(CHECKS_DIR)/cluster/vt_mix_before.rpt $(HANDOFF_DIR)/$(CLUSTER)/
 	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
 	    $(TILE_GDS) $(TILE_DIR)/12_final.v $(TILE_DIR)/12_final.spef $(HANDOFF_DIR)/$(TILE)/
+	cp $(CHECKS_DIR)/tile/vt_mix.rpt $(CHECKS_DIR)/tile/vt_mix_before.rpt $(HANDOFF_DIR)/$(TILE)/
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
