@@ -312,7 +312,7 @@ each advance. It reports a fault when:
 
 The specification leaves free how many cycles a pass takes to start, so
 the replay starts its gather three cycles before the first advance, and
-the last rule applies from the 64th halo_out word of a pass. The last
+the last rule applies from request 64 of a pass on. The last
 three beats of an outer pass are not checked, because the link words
 that would show their advance belong to the next iteration, which the
 link source holds back. The stalls run, with its gaps and its paced

@@ -217,6 +217,32 @@ module hisq_cluster_tb;
     endcase
   end
 
+  // The feeder rule is replayed on each hop pass of a solve once its words are in. It needs link_valid
+  // and halo_out_ready held high, so that the port events show each advance and each halo_out read.
+  bit feeder_check = 0;
+  int feeder_passes = 0;
+
+  always @(posedge clk) begin
+    int pass;
+    int iteration;
+    int faults;
+    longint words;
+    longint hop_words;
+    string name;
+    if (feeder_check && feeder_passes < 2 * case_iterations) begin
+      pass = feeder_passes % 2;
+      iteration = feeder_passes / 2;
+      words = longint'(iteration) * ITERATION_WORDS + (pass != 0 ? ITERATION_WORDS : INNER_WORDS + 3);
+      hop_words = longint'(feeder_passes + 1) * REQUESTS;
+      if (link.taken >= words && halo.out_count >= hop_words && halo.in_count >= hop_words) begin
+        name = $sformatf("%s pass of iteration %0d", pass != 0 ? "outer" : "inner", iteration);
+        faults = replay_feeder(pass, pass != 0 ? OUTER_WORDS - 3 : INNER_WORDS, name);
+        $display("feeder rule: %s, %0d faults", name, faults);
+        feeder_passes++;
+      end
+    end
+  end
+
   // run control
   longint watchdog_cycles = 400000;
 
@@ -339,6 +365,7 @@ module hisq_cluster_tb;
     rst_n = 1'b0;
     core_reset_fall = $realtime;
     phase = PHASE_RESET;
+    feeder_check = 0;
     #(period * cycles);
     rst_n = 1'b1;
     core_reset_rise = $realtime;
@@ -407,6 +434,8 @@ module hisq_cluster_tb;
     halo.start_loop(case_iterations, case_halo_latency(), varied, corrupt_request);
     link.follow_halo = !early;
     link.start(case_iterations);
+    feeder_passes = 0;
+    feeder_check = !early && link.gap_percent == 0 && halo.out_ready_percent == 100 && halo.out_hold_until == 0;
     if (early) begin
       core_cycles(24);
       if (link.taken != 0)

@@ -201,6 +201,7 @@ module hisq_halo_agent (
       report_error("halo_out: bench loopback overflow");
       return;
     end
+    halo_out_cycle[kind][index] = cycle;
     ring_word[int'(out_count % RING)] = word;
     ring_sent[int'(out_count % RING)] = cycle;
     ring_arrival[int'(out_count % RING)] = cycle + delay;
@@ -241,6 +242,7 @@ module hisq_halo_agent (
       case (current)
         WORD_LOAD: load_taken++;
         WORD_LOOP: begin
+          halo_in_cycle[int'(in_count / REQUESTS) % 2][int'(in_count % REQUESTS)] = cycle;
           if (cycle - ring_sent[int'(in_count % RING)] > longest_trip)
             longest_trip = cycle - ring_sent[int'(in_count % RING)];
           in_count++;

@@ -75,6 +75,7 @@ module hisq_link_source (
       else begin
         if (current_pass == 0 && current_beat == 0)
           first_handshake[current_iteration] = cycle;
+        link_cycle[current_pass][current_beat] = cycle;
         taken++;
       end
     end

@@ -8,6 +8,8 @@ package hisq_tb_pkg;
   localparam int INNER_WORDS = 128 * 48 + 43;
   localparam int OUTER_WORDS = 128 * 51 + 45;
   localparam int ITERATION_WORDS = INNER_WORDS + OUTER_WORDS;
+  localparam int PASS_REQUESTS = 128 * 17 * 8;
+  localparam int HALO_DEPTH = 32;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -85,6 +87,20 @@ package hisq_tb_pkg;
   // off-node requests of a hop pass, in request order
   int request_face [0:1][0:REQUESTS-1];
   int request_word [0:1][0:REQUESTS-1];
+
+  // every request of a hop pass in request order; a key is field (0 p, 1 t) times four plus bank
+  int request_total [0:1];
+  int request_tile [0:1][0:PASS_REQUESTS-1];
+  int request_key [0:1][0:PASS_REQUESTS-1];
+  int request_halo [0:1][0:PASS_REQUESTS-1];
+  int beat_first_request [0:1][0:OUTER_WORDS];
+  int halo_key [0:1][0:REQUESTS-1];
+
+  // handshake cycles of the words of the latest inner and outer pass
+  longint link_cycle [0:1][0:OUTER_WORDS-1];
+  longint halo_out_cycle [0:1][0:REQUESTS-1];
+  longint halo_in_cycle [0:1][0:REQUESTS-1];
+  longint served_cycle [0:PASS_REQUESTS-1];
 
   function automatic void report_error(string text);
     error_count++;
@@ -335,9 +351,14 @@ package hisq_tb_pkg;
     return word;
   endfunction
 
+  function automatic int bank_of_site(int site);
+    return (((site & 7) >> 1) + ((site >> 3) & 7) + ((site >> 6) & 7) + ((site >> 9) & 3)) % 4;
+  endfunction
+
   // request order: by the beat of the hop start, then by tile
   function automatic void build_requests();
     int count;
+    int total;
     int length;
     int offset;
     int q;
@@ -346,35 +367,186 @@ package hisq_tb_pkg;
     int neighbor;
     int mu;
     int distance;
+    int field;
     bit outside;
     for (int pass = 0; pass < 2; pass++) begin
       count = 0;
+      total = 0;
       length = pass != 0 ? 51 : 48;
+      field = pass != 0 ? 1 : 0;
       for (int beat = 0; beat < (pass != 0 ? OUTER_WORDS : INNER_WORDS); beat++) begin
+        beat_first_request[pass][beat] = total;
         for (int tile = 0; tile < 8; tile++) begin
           offset = pass != 0 ? outer_offset[tile] : inner_offset[tile];
           q = beat - offset;
           if (q < 0 || q / length >= 128 || q % 3 != 0)
             continue;
           hop = (q % length) / 3;
-          if (hop == 16)
-            continue;
           site = site_of_word(8 * (q / length) + tile, pass != 0 ? 0 : 1);
+          request_tile[pass][total] = tile;
+          request_halo[pass][total] = -1;
+
+          // the mass hop reads the site's own p word
+          if (hop == 16) begin
+            request_key[pass][total] = bank_of_site(site);
+            total++;
+            continue;
+          end
+
           mu = (hop >> 1) % 4;
           distance = hop < 8 ? 1 : 3;
           neighbor = shifted_site(site, mu, hop % 2 == 0 ? distance : -distance, outside);
-          if (!outside)
-            continue;
-          if (count < REQUESTS) begin
-            request_face[pass][count] = 2 * mu + hop % 2;
-            request_word[pass][count] = neighbor >> 1;
+          request_key[pass][total] = 4 * field + bank_of_site(neighbor);
+          if (outside) begin
+            request_halo[pass][total] = count;
+            if (count < REQUESTS) begin
+              request_face[pass][count] = 2 * mu + hop % 2;
+              request_word[pass][count] = neighbor >> 1;
+              halo_key[pass][count] = 4 * field + bank_of_site(neighbor);
+            end
+            count++;
           end
-          count++;
+          total++;
         end
       end
+      beat_first_request[pass][pass != 0 ? OUTER_WORDS : INNER_WORDS] = total;
+      request_total[pass] = total;
       if (count != REQUESTS)
         report_error($sformatf("bench request table of pass %0d has %0d requests", pass, count));
     end
+  endfunction
+
+  // With link_valid held high the cluster takes link word b + 3 two cycles after beat b advances, since
+  // the skid buffer and the slot registers hold three words.
+  function automatic longint advance_cycle(int pass, int beat);
+    if (pass == 0 && beat + 3 >= INNER_WORDS)
+      return link_cycle[1][beat + 3 - INNER_WORDS] - 2;
+    return link_cycle[pass][beat + 3] - 2;
+  endfunction
+
+  // The feeder rule replayed on the port events of one hop pass. With halo_out_ready held high a word
+  // read in cycle c is offered in c + 2.
+  function automatic int replay_feeder(int pass, int beats, string name);
+    int errors;
+    int beat;
+    int head;
+    int reads;
+    int used;
+    int taken;
+    int looked;
+    int served;
+    int places [0:7];
+    logic [7:0] tiles;
+    logic [7:0] passed;
+    logic [7:0] banks;
+    longint cycle_now;
+    longint advance_at;
+    bit ready;
+    bit reading;
+    bit allowed;
+
+    errors = 0;
+    for (int i = 0; i < request_total[pass]; i++)
+      served_cycle[i] = -1;
+    for (int k = 0; k < 8; k++)
+      places[k] = 0;
+    beat = 0;
+    head = 0;
+    used = 0;
+
+    // the start of a pass is left free, so the gather starts three cycles before the first advance
+    cycle_now = advance_cycle(pass, 0) - 3;
+    reads = 0;
+    while (reads < REQUESTS && halo_out_cycle[pass][reads] - 2 < cycle_now)
+      reads++;
+
+    while (beat < beats) begin
+      advance_at = advance_cycle(pass, beat);
+      if (advance_at < cycle_now) begin
+        report_error($sformatf("link_ready: %s link word %0d taken out of order", name, beat + 3));
+        return errors + 1;
+      end
+
+      // array advance
+      ready = link_cycle[pass][beat] < cycle_now;
+      for (int i = beat_first_request[pass][beat]; i < beat_first_request[pass][beat + 1]; i++)
+        if (served_cycle[i] < 0 || served_cycle[i] > cycle_now - 3)
+          ready = 0;
+      if (advance_at == cycle_now) begin
+        if (!ready) begin
+          errors++;
+          report_error($sformatf("link_ready: %s beat %0d advanced in cycle %0d before its hop words could be there",
+                                 name, beat, cycle_now));
+        end
+        for (int i = beat_first_request[pass][beat]; i < beat_first_request[pass][beat + 1]; i++)
+          places[request_tile[pass][i]]--;
+        beat++;
+      end else if (ready) begin
+        errors++;
+        report_error($sformatf("link_ready: %s beat %0d stalled in cycle %0d with its link and hop words there",
+                               name, beat, cycle_now));
+      end
+
+      // Reads for halo_out come first, while fewer than HALO_DEPTH of its words are untaken. They may start
+      // late in a pass, so a read is required where allowed only from request 64 on.
+      reading = reads < REQUESTS && halo_out_cycle[pass][reads] - 2 == cycle_now;
+      allowed = reads < REQUESTS && reads - used < HALO_DEPTH;
+      if (reading && !allowed) begin
+        errors++;
+        report_error($sformatf("halo_out_valid: %s request %0d read in cycle %0d, %0d words untaken by the gather",
+                               name, reads, cycle_now, reads - used));
+      end else if (!reading && allowed && reads >= 64) begin
+        errors++;
+        report_error($sformatf("halo_out_valid: %s request %0d not read in cycle %0d, %0d words untaken by the gather",
+                               name, reads, cycle_now, reads - used));
+      end
+      banks = '0;
+      if (reading) begin
+        banks[halo_key[pass][reads]] = 1'b1;
+        reads++;
+      end
+
+      // gather over the first eight pending requests
+      while (head < request_total[pass] && served_cycle[head] >= 0)
+        head++;
+      tiles = '0;
+      passed = '0;
+      taken = 0;
+      looked = 0;
+      served = 0;
+      for (int i = head; i < request_total[pass] && served < 4; i++) begin
+        int tile;
+        int halo_index;
+        if (served_cycle[i] >= 0)
+          continue;
+        looked++;
+        if (looked > 8)
+          break;
+        tile = request_tile[pass][i];
+        halo_index = request_halo[pass][i];
+        if (tiles[tile] || passed[tile] || places[tile] >= 2)
+          break;
+        if (halo_index >= 0) begin
+          if (taken == 2 || halo_in_cycle[pass][halo_index] + 1 > cycle_now)
+            break;
+          taken++;
+        end else if (banks[request_key[pass][i]]) begin
+          passed[tile] = 1'b1;
+          continue;
+        end else
+          banks[request_key[pass][i]] = 1'b1;
+        tiles[tile] = 1'b1;
+        places[tile]++;
+        served_cycle[i] = cycle_now;
+        served++;
+      end
+      used += taken;
+
+      if (errors >= 8)
+        return errors;
+      cycle_now++;
+    end
+    return errors;
   endfunction
 
   function automatic logic [127:0] hop_tag(int face, int index);
