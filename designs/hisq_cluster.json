@@ -80,7 +80,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=tag_error"
+      "+test=tag_error",
+      "+test=halo_ahead"
     ]
   },
   "spec": "doc/plan.rst",

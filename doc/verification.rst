@@ -245,6 +245,26 @@ source field: p in the first inner pass and t in the last outer pass. A
 load sends the 1,024 words of the case with their field tags, and a
 store is compared word for word with the case's result.
 
+In the halo_ahead run the halo agent plays neighbor clusters that run
+ahead of this one. The case has one iteration, so every hop word of the
+solve is known beforehand (p in the inner pass, the expected t in the
+outer pass), and each halo_in word is offered as soon as the one before
+it has been taken, whether or not this cluster has sent its own word for
+that request. halo_out_ready is held low twice in each hop pass: for 400
+to 700 cycles from a point between words 600 and 1,200, and from 70 to
+170 words before the end of the pass until 200 to 600 cycles after the
+array has taken the last beat of the pass. The array's last beat is seen
+at the link port, because link word ``b + 3`` can be taken only after
+beat ``b`` has advanced. The inner pass has ended once the third link
+word of the outer pass is taken, and the outer pass ends three beats
+after its last link word, which carry only the mass hop of tile 7. The
+run fails if halo_out sent a word during the hold or if halo_in was not
+yet through the pass when it ended, since the array would then not have
+finished first. Every halo_out word of both passes must then follow in
+request order with its tag and data. The outer pass must wait for the
+last inner halo_out word, so outer link word 3, which shows that the
+outer pass's beat 0 has advanced, must be taken after it.
+
 The reduction responder compares each red_sum with the case and answers
 with the case's scalar after a delay. red_scalar_ready may be high only
 between a red_sum handshake and the handshake of the scalar that it asks
@@ -272,8 +292,8 @@ drain     link_ready and halo_in_ready high, the other three low, and every
 idle      all five low, so a link or halo word offered early waits
 load      link_ready, halo_out_valid, red_sum_valid and red_scalar_ready low
 store     link_ready, halo_in_ready, red_sum_valid and red_scalar_ready low
-solve     halo_in_ready high whenever a loopback word answers a request already
-          sent
+solve     halo_in_ready high whenever the offered hop word answers a request
+          whose halo_out word was taken in an earlier cycle
 ========  ========================================================================
 
 No valid or ready output may be unknown once the reset has acted, and a
@@ -315,8 +335,8 @@ the replay starts its gather three cycles before the first advance, and
 the last rule applies from request 64 of a pass on. The last
 three beats of an outer pass are not checked, because the link words
 that would show their advance belong to the next iteration, which the
-link source holds back. The stalls run, with its gaps and its paced
-halo_out_ready, is not replayed.
+link source holds back. The stalls and halo_ahead runs, whose
+halo_out_ready is paced or held, are not replayed.
 
 Throughput figure
 ~~~~~~~~~~~~~~~~~
@@ -347,18 +367,18 @@ run                             case                checks                      
 ``+test=extremes``              extremes            the same flow, with status bits 12 to 8 set           R7, R8, R9
 ``+test=wide_exponents``        wide_exponents      the same flow                                         R7
 ``+test=normalizer_corners``    normalizer_corners  the same flow, with status bits 12, 10, 9 and 8 set   R8
-``+test=stalls +seed=2``        extremes            gaps on link_valid and halo_in_valid, random          R4, R6
+``+test=stalls``                extremes            gaps on link_valid and halo_in_valid, random          R4, R6
                                                     halo_out_ready and red_sum_ready, late and early
                                                     scalars, a delay for each loopback word, halo_out
                                                     held for 400 cycles while halo_in runs dry, the
                                                     first link word offered before SOLVE, register
                                                     writes during the solve
-``+test=core_reset +seed=3``    point_source        rst_n alone for 32 cycles in a load and in a solve,   R5, C4
+``+test=core_reset``            point_source        rst_n alone for 32 cycles in a load and in a solve,   R5, C4
                                                     the outputs in reset, the drain, an access in the
                                                     first cycle after, CORE_RESET, registers kept, rst_n
                                                     in each cycle of a STATUS read and of a RESUME, then
                                                     a bit-exact solve
-``+test=cfg_reset +seed=4``     light_mass          cfg_rst_n alone for 8 cycles in each cycle of a       R5, C3
+``+test=cfg_reset``             light_mass          cfg_rst_n alone for 8 cycles in each cycle of a       R5, C3
                                                     COMMAND and of a STATUS access during a solve, after
                                                     one and after two MASS writes, an access in the
                                                     first cycle after, registers back to reset values, a
@@ -372,6 +392,11 @@ run                             case                checks                      
 ``+test=tag_error``             wide_exponents      a wrong tag in a load and in a hop pass sets          R4
                                                     TAG_ERROR, the next command clears it, and the word
                                                     is used as it is
+``+test=halo_ahead``            wide_exponents      halo_in words offered before the matching halo_out    R4
+                                                    words, halo_out held within each hop pass and across
+                                                    the array's last beat of it; every halo_out word of
+                                                    both passes in order, each red_sum, the five fields
+                                                    and STATUS bit for bit
 ==============================  ==================  ====================================================  ==========
 
 A run in Verilator is built and started with::
@@ -379,7 +404,7 @@ A run in Verilator is built and started with::
     verilator --binary --timing -j 4 -Wno-fatal --top-module hisq_cluster_tb \
         RTL_FILES $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
         -f tb/models.f -f tb/run.f --Mdir build/tb/obj -o hisq_cluster_tb
-    build/tb/obj/hisq_cluster_tb +test=stalls +seed=2 +period_ns=1.176
+    build/tb/obj/hisq_cluster_tb +test=stalls +period_ns=1.176
 
 RTL_FILES stands for the files of ``designs/hisq_cluster.json``, and the
 cell file gives the clock gates their model.
@@ -391,12 +416,20 @@ of the other tools.
 Mutants
 ~~~~~~~
 
-The mutant check of the sign-off, with its default draw, leaves the
-survivors below at the cluster and, with the same testbench, at the tile.
-Each of them changes nothing that the ports show under the
-specification, for the reason given, except mutant 100, which shows only
-where the design itself departs from the interface. Mutant 8 survived
-until the feeder rule was replayed.
+The mutant check of the sign-off, with its default draw, gives these
+results with the twelve runs:
+
+================  ===============  ===============  =======================
+level             all mutants      control mutants  survivors
+================  ===============  ===============  =======================
+``hisq_cluster``  27 of 30 caught  19 of 20 caught  2, 4, 25 and 100
+``hisq_tile``     30 of 30 caught  19 of 20 caught  92
+================  ===============  ===============  =======================
+
+It leaves the survivors below at the cluster and, with the same
+testbench, at the tile. Each of them changes nothing that the ports show
+under the specification, for the reason given. Mutant 8 survived until
+the feeder rule was replayed.
 
 ======  ====================================================  ==============================
 number  mutant                                                result
@@ -413,7 +446,8 @@ number  mutant                                                result
         in ``sticky_next``
 25      ``tile_rst[0]`` stuck at 0                            survives, no effect after a
                                                               reset of the specified length
-100     ``hisq_sequencer``: ``hop_pass`` stuck at 1           survives, see below
+100     ``hisq_sequencer``: ``hop_pass`` stuck at 1           survives, no effect outside a
+                                                              hop pass
 92      normalizer of the tile: reset of ``word_valid``       survives, no effect after a
 (tile)  lost                                                  reset of two cycles or more
 ======  ====================================================  ==============================
@@ -454,15 +488,21 @@ so word_valid is low from the second cycle of a reset on, as it is with
 the reset. Its value in the first cycle reaches only result_valid, which
 the same reset holds low. The tile's reset lasts at least 31 cycles.
 
-Mutant 100 keeps the gather, the request lists and the halo_out reads
-enabled outside the hop passes. Outside a hop pass they have no request
-left as long as halo_out has read every word of the pass before the
-array ends it, and the mutant then changes nothing. That is not the case
-when the neighbor clusters run ahead while halo_out_ready is held low
-near the end of a pass. The array then ends the pass, halo_out stops
-reading, and the remaining words of the pass are never sent, while the
-mutant sends some of them before the next pass starts. The interface
-requires one halo_out word for each off-node request (*HISQ cluster
-interface*, Halo words), so a run that shows the mutant fails without it
-too. The mutant stays a survivor until the design sends every word of a
-pass.
+Mutant 100 keeps the gather, its request list and the array's beat
+enable on outside the hop passes. halo_out no longer depends on
+``hop_pass``, because it reads until every word of the pass is sent.
+Outside a hop pass the units that remain have no work: after a reset and
+after each pass the beat count equals the pass length, so the array does
+not advance, the request list has given out every request of the pass,
+and the gather has served them all. The mutant was also simulated with
+the port events of the runs workload, stalls, core_reset, cfg_reset,
+tag_error, registers and halo_ahead recorded, and every event fell in
+the same cycle as without it.
+
+Before the design went on sending after the array's last beat, mutant
+100 sent some of the words that the design itself dropped when halo_out
+was held across the end of a pass. The halo_ahead run shows that case.
+On the sequencer without the wait for halo_out it fails at the end of
+the inner pass, where the start of the outer pass withdraws a halo_out
+word that was offered and not yet taken, and the outer pass's words then
+follow in place of inner words 5,031 to 5,119.

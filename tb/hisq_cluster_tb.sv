@@ -11,6 +11,9 @@ module hisq_cluster_tb;
   localparam int CORE_RESET_SETTLE = 5;
   localparam int DRAIN_SETTLE = 8;
 
+  // halo_out_ready held low until the bench releases it
+  localparam longint HELD = 64'h7fff_ffff_ffff_ffff;
+
   real period = 1.176;
   string test_name = "workload";
   int seed = 1;
@@ -256,6 +259,8 @@ module hisq_cluster_tb;
 
   task automatic fatal(string text);
     report_error(text);
+    if (error_count > 40)
+      $display("ERROR cycle %0d: %s", cycle, text);
     $display("BENCH FAIL: test %s stopped", test_name);
     $finish;
   endtask
@@ -435,7 +440,8 @@ module hisq_cluster_tb;
     link.follow_halo = !early;
     link.start(case_iterations);
     feeder_passes = 0;
-    feeder_check = !early && link.gap_percent == 0 && halo.out_ready_percent == 100 && halo.out_hold_until == 0;
+    feeder_check = !early && link.gap_percent == 0 && halo.out_ready_percent == 100 && halo.out_hold_until == 0 &&
+                   !halo.run_ahead;
     if (early) begin
       core_cycles(24);
       if (link.taken != 0)
@@ -463,7 +469,8 @@ module hisq_cluster_tb;
                              2 * case_iterations * REQUESTS));
     if (reduce.sums != 2 * case_iterations)
       report_error($sformatf("red_sum: %0d sums in the solve, expected %0d", reduce.sums, 2 * case_iterations));
-    $display("solve: longest halo round trip %0d cycles", halo.longest_trip);
+    if (!halo.run_ahead)
+      $display("solve: longest halo round trip %0d cycles", halo.longest_trip);
   endtask
 
   // iteration k runs from its first link handshake to that of iteration k + 1
@@ -548,6 +555,81 @@ module hisq_cluster_tb;
     finish_solve(case_iterations * 120000 + 20000);
     check_solve_status(case_status_flags());
     store_all();
+  endtask
+
+  task automatic wait_halo_out(longint words);
+    longint deadline;
+    deadline = cycle + 20000;
+    while (halo.out_count < words) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fatal($sformatf("halo_out: %0d hop words sent, %0d expected by now", halo.out_count, words));
+    end
+  endtask
+
+  // Neighbor clusters that run ahead offer each halo_in word before this cluster has sent the word for the
+  // same request, and halo_out_ready is held low for long stretches. The last stretch of each hop pass
+  // lasts until the array has taken the pass's last beat, so halo_out must send the rest of the pass after it.
+  task automatic halo_ahead_test(string name);
+    longint pass_end;
+    longint link_end;
+    longint held_from;
+    longint held_at;
+    int stretch;
+    open_case(name);
+    if (case_iterations != 1)
+      fatal($sformatf("case %s has %0d iterations; neighbors can run ahead only where every halo word is known",
+                      name, case_iterations));
+    configure_case();
+    load_field(FIELD_X);
+    load_field(FIELD_R);
+    load_field(FIELD_P);
+    halo.run_ahead = 1;
+    start_solve(0, 0);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      pass_end = longint'(pass + 1) * REQUESTS;
+
+      // a stretch within the pass, which halo_out makes up while the array goes on
+      wait_halo_out(pass_end - REQUESTS + random_range(600, 1200));
+      stretch = random_range(400, 700);
+      halo.out_hold_until = cycle + stretch;
+      core_cycles(stretch);
+
+      // The array takes link word b + 3 once beat b has advanced, so the last link word of the inner pass
+      // and the third of the outer show that the inner pass has taken its last beat. The outer pass has no
+      // word after it, and its last three beats follow the last link word within a few cycles.
+      wait_halo_out(pass_end - random_range(70, 170));
+      halo.out_hold_until = HELD;
+      held_at = cycle;
+      core_cycles(2);
+      held_from = halo.out_count;
+      link_end = pass != 0 ? ITERATION_WORDS : INNER_WORDS + 3;
+      while (link.taken < link_end) begin
+        @(posedge clk);
+        if (cycle > held_at + 20000)
+          fatal($sformatf("link_ready: %0d link words taken, %0d expected while halo_out is held", link.taken,
+                          link_end));
+      end
+      core_cycles(random_range(200, 600));
+      if (halo.out_count != held_from || halo.out_count >= pass_end || halo.in_count < pass_end)
+        report_error($sformatf("bench: halo_out held from hop word %0d, %0d sent and %0d taken on halo_in at the end",
+                               held_from, halo.out_count, halo.in_count));
+      $display("%s pass: halo_out held from word %0d of %0d until after the array's last beat",
+               pass != 0 ? "outer" : "inner", held_from - (pass_end - REQUESTS), REQUESTS);
+      halo.out_hold_until = 0;
+    end
+
+    // the outer pass waits for the last inner halo_out word, and its beat 0 shows as link word 3
+    if (link_cycle[1][3] <= halo_out_cycle[0][REQUESTS - 1])
+      report_error($sformatf("link_ready: outer link word 3 taken in cycle %0d, before inner halo_out word %0d in %0d",
+                             link_cycle[1][3], REQUESTS - 1, halo_out_cycle[0][REQUESTS - 1]));
+
+    finish_solve(case_iterations * 60000 + 10000);
+    $display("solve: halo_in ran up to %0d words ahead of halo_out", halo.longest_lead);
+    check_solve_status(case_status_flags());
+    store_all();
+    expect_status({16'(case_iterations), 16'h0}, 32'hffff_ffff, "after the stores");
   endtask
 
   // register map, reset values, refused commands
@@ -941,6 +1023,11 @@ module hisq_cluster_tb;
         watchdog_cycles = 200000;
         resume();
         tag_error_test("wide_exponents");
+      end
+      "halo_ahead": begin
+        watchdog_cycles = 200000;
+        resume();
+        halo_ahead_test("wide_exponents");
       end
       default: begin
         watchdog_cycles = 200000;

@@ -55,6 +55,10 @@ module hisq_halo_agent (
   longint longest_trip = 0;
   longint ring_sent [0:RING-1];
 
+  // neighbors that run ahead offer every word of a one-iteration solve at once, since all are known
+  bit run_ahead = 0;
+  longint longest_lead = 0;
+
   // random words for the drain
   int junk_remaining = 0;
   longint junk_taken = 0;
@@ -101,6 +105,7 @@ module hisq_halo_agent (
     in_count = 0;
     corrupt_request = corrupt;
     longest_trip = 0;
+    longest_lead = 0;
     halo_hop_words <= 0;
     for (int face = 0; face < 8; face++)
       face_last[face] = 0;
@@ -124,6 +129,18 @@ module hisq_halo_agent (
   function automatic void report_data(string text);
     data_errors++;
     report_error(text);
+  endfunction
+
+  // hop word 'number' of the solve as the neighbor clusters send it
+  function automatic logic [127:0] ahead_word(longint number);
+    int kind;
+    int index;
+    logic [127:0] word;
+    kind = int'(number / REQUESTS) % 2;
+    index = int'(number % REQUESTS);
+    word = hop_tag(request_face[kind][index], index);
+    word[103:0] = kind != 0 ? expect_t[request_word[1][index]] : load_p[request_word[0][index]];
+    return word;
   endfunction
 
   function automatic void take_out(logic [127:0] word);
@@ -215,8 +232,10 @@ module hisq_halo_agent (
   always @(posedge clk) begin
     bit busy;
     int slot;
+    longint sent_before;
 
     // halo_out
+    sent_before = out_count;
     if (phase != PHASE_RESET && phase != PHASE_RELEASE && phase != PHASE_OFF && out_waiting) begin
       if (!halo_out_valid)
         report_error("halo_out_valid: dropped before the word was taken");
@@ -231,7 +250,8 @@ module hisq_halo_agent (
     halo_out_ready <= cycle + 1 >= out_hold_until && random_percent(out_ready_percent, RANDOM_HALO);
 
     // halo_in
-    if (mode == HALO_LOOP && phase == PHASE_SOLVE && halo_in_valid && !halo_in_ready && current == WORD_LOOP)
+    if (mode == HALO_LOOP && phase == PHASE_SOLVE && halo_in_valid && !halo_in_ready && current == WORD_LOOP &&
+        in_count < sent_before)
       report_error($sformatf({"halo_in_ready: expected 1 seen 0 for %s pass request %0d of iteration %0d, ",
                               "whose halo_out word was taken (%0d taken and not yet returned)"},
                              (in_count / REQUESTS) % 2 != 0 ? "outer" : "inner", in_count % REQUESTS,
@@ -243,8 +263,10 @@ module hisq_halo_agent (
         WORD_LOAD: load_taken++;
         WORD_LOOP: begin
           halo_in_cycle[int'(in_count / REQUESTS) % 2][int'(in_count % REQUESTS)] = cycle;
-          if (cycle - ring_sent[int'(in_count % RING)] > longest_trip)
+          if (in_count < sent_before && cycle - ring_sent[int'(in_count % RING)] > longest_trip)
             longest_trip = cycle - ring_sent[int'(in_count % RING)];
+          if (in_count + 1 - sent_before > longest_lead)
+            longest_lead = in_count + 1 - sent_before;
           in_count++;
         end
         WORD_JUNK: junk_taken++;
@@ -268,6 +290,13 @@ module hisq_halo_agent (
           halo_in_valid <= 1'b1;
           current = WORD_LOAD;
           load_next++;
+        end
+      end else if (mode == HALO_LOOP && run_ahead && presented_count < 2 * solve_iterations * REQUESTS) begin
+        if (!random_percent(in_gap_percent, RANDOM_HALO)) begin
+          halo_in_data <= ahead_word(presented_count);
+          halo_in_valid <= 1'b1;
+          current = WORD_LOOP;
+          presented_count++;
         end
       end else if (mode == HALO_LOOP && presented_count < out_count && ring_arrival[slot] <= cycle + 1) begin
         if (!random_percent(in_gap_percent, RANDOM_HALO)) begin
