@@ -68,8 +68,8 @@ cluster across the opposite face of its tag (a word for a forward hop in
 direction mu goes to the cluster at ``-mu``), and merges the words of
 all faces into request order at halo_in. The throughput goal holds when
 every word arrives within 24 clk cycles of its halo_out handshake. The
-cluster accepts any halo_in word that answers a request already sent, so
-the network never waits on the array. Field loads and stores use the
+cluster accepts any halo_in word whose request's halo_out word it has
+sent, so the network never waits on the array. Field loads and stores use the
 same ports in word order.
 
 Reduction tree

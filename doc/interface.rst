@@ -120,8 +120,19 @@ pass, t in the outer) at the wrapped neighbor site. It expects on
 halo_in exactly the same sequence of tags, with the words of its
 neighbor clusters. halo_out may run up to 32 requests ahead of the
 words that the array has used from halo_in, and continues while the
-array stalls. The cluster keeps halo_in_ready high while the FIFO has
-room, which it always has for words that answer requests already sent.
+array stalls. Every one of the 5,120 words of a hop pass is sent however
+long halo_out_ready stays low: when the array finishes a pass first,
+the cluster starts its next pass only after the last word is taken.
+
+halo_in is one stream in request order over the two hop passes of an
+iteration. The cluster takes halo_in words from the start of the inner
+pass until the array's last beat of the outer pass, including words of
+the outer pass while the inner pass waits for its last halo_out words.
+It keeps halo_in_ready high while the FIFO has room, which it always has
+for a word whose request's halo_out word was taken in an earlier cycle.
+A neighbor may run further ahead of this cluster's halo_out, and its
+words are then taken whenever the FIFO, which holds 32 words that the
+array has not used, has room.
 
 A word whose tag differs from the one expected sets the sticky status
 bit TAG_ERROR and is used as it is. The chip's halo network must
@@ -249,11 +260,12 @@ case                                           outcome
 COMMAND while a command runs                   refused, REFUSED set, the running command goes on
 register write during a solve                  acts at the next accepted command
 STATUS_CLEAR and a status event together       the event wins
-halo_in word while no load or hop pass runs    not taken (halo_in_ready low), except in the drain
+halo_in word outside a load or the hop passes  not taken (halo_in_ready low), except in the drain
 red_scalar offered before red_sum is taken     not taken (red_scalar_ready low)
 link word while no solve runs                  not taken, except in the drain
 core reset during a register access            access held and completed after the reset
 configuration reset during a register access   access lost; a repeated command is refused if busy
 gather and halo_out on one bank                gather first; halo_out takes a free bank
+end of a hop pass with halo_out words unsent   next pass held until the last one is taken
 read and write of one bank (vector passes)     never scheduled in one cycle
 =============================================  =====================================================

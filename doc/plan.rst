@@ -392,8 +392,7 @@ pending request, or when four requests are served. Each tile's requests
 and the off-node requests are therefore served in request order, and
 halo_in words leave the FIFO in order.
 
-A request served
-in cycle ``c`` is read by the SRAM at the end of ``c`` (or leaves the
+A request served in cycle ``c`` is read by the SRAM at the end of ``c`` (or leaves the
 halo_in FIFO), is registered on the logic strip at the end of ``c + 1``
 and in a pipeline register toward the tiles at the end of ``c + 2``, so
 that the array can start its hop in cycle ``c + 3``. The tiles receive
@@ -406,6 +405,13 @@ The array advances in a cycle when the skid buffer holds the next link
 word and every tile whose hop starts at this beat holds that hop's word;
 otherwise the whole array stalls for the cycle.
 
+A halo_out word read in cycle ``c`` is offered on halo_out in cycle
+``c + 2`` when the port register is free. With link_valid held high, the
+link word that beat ``b + 3`` will use is taken in the second cycle after
+beat ``b`` advances, so the skid buffer never holds the array back while
+the fabric keeps up. How many cycles the gather and halo_out take to
+make their first choice after a pass starts is left free.
+
 An off-node request takes the head of the halo_in FIFO and checks its
 tag; a mismatch sets the sticky halo tag error and the word is used as
 it is. The halo_in FIFO holds HALO_DEPTH (32) words. In the outer pass
@@ -417,7 +423,11 @@ Sequencer
 
 The sequencer runs the commands of the register port. A solve runs the
 four passes of each iteration in turn. A hop pass starts once every
-write of the pass before it has reached its SRAM. Between passes the
+write of the pass before it has reached its SRAM. A hop pass ends when
+the array has taken its last beat and halo_out has sent all 5,120 words
+of the pass. halo_out goes on reading after the array's last beat until
+then, because the neighbor across the face waits for every word. This
+matters only when halo_out is held back while the neighbors run ahead. Between passes the
 sequencer waits for the reduction handshakes. A load writes the 1,024
 words that arrive on halo_in into the chosen field in word order; a
 store reads the chosen field in word order and sends it on halo_out.
@@ -438,7 +448,8 @@ rules as a tile. The 96-bit dot sum closes in one cycle. In the outer
 pass, the p word of each site is read for its mass hop and held in a
 FIFO of eight words beside the vector unit until the site's q arrives;
 both feed ``p . q``. A dot sum is cleared at the start of the pass that
-makes it and sent on red_sum when the pass ends.
+makes it and sent on red_sum once the pass's last site is summed,
+without waiting for halo_out.
 
 Outer-pass latency
 ~~~~~~~~~~~~~~~~~~

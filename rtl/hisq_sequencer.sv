@@ -87,6 +87,8 @@ module hisq_sequencer #(
   localparam int Q = 3;
   localparam int T = 4;
 
+  localparam logic [12:0] HALO_WORDS = 13'd5120;
+
   localparam int UPDATE_SLOT = (18 + VECTOR_MULTIPLIERS - 1) / VECTOR_MULTIPLIERS;
   localparam int DIRECTION_SLOT = ((6 + VECTOR_MULTIPLIERS - 1) / VECTOR_MULTIPLIERS < 2) ? 2 : (6 + VECTOR_MULTIPLIERS - 1) / VECTOR_MULTIPLIERS;
 
@@ -123,6 +125,9 @@ module hisq_sequencer #(
   logic [7:0][6:0]   site;
   logic [4:0]        last_hop;
   logic              hop_pass;
+  logic              halo_active;
+  logic [12:0]       halo_sent;
+  logic              halo_done;
   logic              beats_done;
   logic              gather_start;
 
@@ -196,7 +201,7 @@ module hisq_sequencer #(
         end
       end
       INNER_WRITES: begin
-        if (count == 11'd1024 && !write_pending[T]) begin
+        if (count == 11'd1024 && !write_pending[T] && halo_done) begin
           state_next = OUTER_START;
         end
       end
@@ -207,7 +212,7 @@ module hisq_sequencer #(
         end
       end
       OUTER_WAIT: begin
-        if (count == 11'd1024 && !write_pending[Q] && scalar_seen) begin
+        if (count == 11'd1024 && !write_pending[Q] && scalar_seen && halo_done) begin
           state_next = UPDATE;
         end
       end
@@ -240,6 +245,7 @@ module hisq_sequencer #(
     if (rst) begin
       state <= IDLE;
       hop_pass <= 1'b0;
+      halo_active <= 1'b0;
       gather_start <= 1'b0;
       field_words <= 1'b0;
       load_enable <= 1'b0;
@@ -249,6 +255,7 @@ module hisq_sequencer #(
     end else begin
       state <= state_next;
       hop_pass <= state_next == INNER || state_next == OUTER;
+      halo_active <= state_next == INNER || state_next == OUTER || (halo_active && !halo_done && !gather_start);
       gather_start <= state_next == INNER_START || state_next == OUTER_START;
       field_words <= state_next == LOAD || state_next == STORE;
       load_enable <= state_next == LOAD;
@@ -451,7 +458,7 @@ module hisq_sequencer #(
     .scan_en         (scan_en),
     .start           (gather_start),
     .outer           (state == OUTER_START),
-    .take            (halo_request_take && hop_pass),
+    .take            (halo_request_take && halo_active),
     .request_valid   (halo_candidate),
     .request_tile    (halo_candidate_tile),
     .request_bank    (halo_candidate_bank),
@@ -485,7 +492,20 @@ module hisq_sequencer #(
   end
 
   assign halo_start = gather_start || (state == IDLE && command_start && command_op == OP_STORE);
-  assign halo_enable = hop_pass || store_active;
+  assign halo_enable = halo_active || store_active;
+
+  // Every off-node word of a hop pass leaves before the next pass restarts halo_out, since the
+  // neighbor across the face waits for it. Under backpressure on halo_out the array can finish
+  // first, when the neighbors run ahead, and the sequencer then waits for the last words.
+  always_ff @(posedge clk) begin
+    if (rst || gather_start) begin
+      halo_sent <= '0;
+    end else if (halo_active && halo_word_sent) begin
+      halo_sent <= halo_sent + 13'd1;
+    end
+  end
+
+  assign halo_done = halo_sent == HALO_WORDS;
   assign halo_field = field;
 
   always_ff @(posedge clk) begin
