@@ -99,3 +99,13 @@ figure that the stage does not have yet.
      - --
      - --
      - e999fa7, ``python3 model/stalls.py --jobs 4``
+   * - `halo_ahead <halo_ahead.rst>`_
+     - hisq_cluster
+     - testbench, halo_out held across the end of a hop pass
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 00feeeb fails, b79212d passes, ``make bench-cluster``
