@@ -112,9 +112,11 @@ $(TILE_GDS): $(TILE_DIR)/stamps/gds
 
 tile-gds: $(TILE_GDS)
 
-# the whole sign-off of the routed tile, which the cluster's sign-off reads
+# the whole sign-off of the routed tile, which the cluster's sign-off reads; SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv, after a change that is meant to move them
+SIGNOFF_FLAGS ?=
 tile-signoff: $(TILE_GDS)
-	$(PIN) signoff run signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE)
+	$(PIN) signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)
 
 # timing, cells and utilization of the placed tile, in each mode
 tile-report: $(TILE_DIR)/6_place.odb

@@ -73,7 +73,7 @@ $(CLUSTER_GDS): $(CLUSTER_DIR)/stamps/gds
 
 # The whole sign-off of the cluster takes much of the machine's memory: start it alone, on four cores.
 cluster-signoff: $(CLUSTER_GDS)
-	$(PIN) signoff run signoff/$(CLUSTER).toml -j 4 --out build/signoff/$(CLUSTER)
+	$(PIN) signoff run signoff/$(CLUSTER).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CLUSTER)
 
 cluster-floorplan: $(CLUSTER_DIR)/1_floorplan.odb
 cluster-power-grid: $(CLUSTER_DIR)/2_power_grid.odb
