@@ -109,3 +109,33 @@ figure that the stage does not have yet.
      - --
      - --
      - 00feeeb fails, b79212d passes, ``make bench-cluster``
+   * - `release_1 <release.rst>`_
+     - both
+     - GDS, whole sign-off of both levels and release checks: SIGNOFF PASS
+     - not kept
+     - 0
+     - not kept
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 65.7%
+     - de290da, ``make signoff``
+   * - `release_2 <release.rst>`_
+     - both
+     - GDS, whole sign-off: tile SIGNOFF PASS, cluster SIGNOFF FAIL on the record only
+     - +22.5 ps
+     - 0
+     - +8.4 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 66.1%
+     - b79212d, ``make signoff``
+   * - `release_3 <release.rst>`_
+     - both
+     - GDS, whole sign-off of both levels and release checks: SIGNOFF PASS
+     - +22.5 ps (flat +10.2 ps)
+     - 0
+     - +8.4 ps at FF (flat +9.0 ps)
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 66.1%
+     - 0673f78, ``make signoff SIGNOFF_FLAGS=--record``

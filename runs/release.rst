@@ -1,0 +1,142 @@
+Release runs
+============
+
+A release run is ``make signoff`` in a fresh clone with an empty build
+folder and an empty home, on eight cores (``CPUS=0-7``, ``THREADS=8``).
+It builds both levels from RTL to GDS, runs the whole sign-off of the
+tile and then of the cluster, and then the release checks: Vt mix and
+leakage of both levels before and after recovery, scan shift through
+every chain of both routed netlists, flat timing across both levels,
+the four-state simulation and the hand-off views. Three runs were made.
+
+First run, commit de290da
+-------------------------
+
+The first run ended with SIGNOFF PASS at both levels (27 checks passed
+in the tile, 30 in the cluster, record included) and every release
+check passed, in 81.6 minutes. Its figures lay within 2% of those
+recorded by `cluster_signoff_1 <cluster_signoff_1.rst>`_. Its report
+folders were on a cache that was lost with a restart of the
+machine, so only the figures below, taken from its log, are kept:
+
+==================================  =========================  =========================
+figure                              ``hisq_tile``              ``hisq_cluster``
+==================================  =========================  =========================
+RVT / LVT / SLVT before recovery    75.5 / 19.5 / 5.0%         82.8 / 8.4 / 8.8%
+RVT / LVT / SLVT after recovery     92.0 / 5.9 / 2.1%          92.4 / 3.6 / 4.0%
+leakage at TT, before / after       11.04 / 5.80 uW            0.141 / 0.073 mW
+flat timing, SS setup / FF hold     --                         +10.3 / +9.3 ps
+scan chains shifted                 2                          17
+==================================  =========================  =========================
+
+The testbench run ``halo_ahead`` then found the sequencer fault of
+`halo_ahead <halo_ahead.rst>`_, and commit b79212d fixed it. That commit
+is the RTL freeze.
+
+Second run, commit b79212d
+--------------------------
+
+The tile passed unchanged. The cluster passed 29 checks and failed one:
+
+::
+
+    FAIL  record       14 of 16 items passed, 0 s
+            fail cell_area_um2: 15336, recorded as 14904 (within 298)
+            fail wire_length_um: 1.2871e+06, recorded as 1.2591e+06 (within 2.52e+04)
+    SIGNOFF FAIL hisq_cluster (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The recorded figures were those of the layout before the sequencer
+change. The change brought a new synthesis of the top (50,742 cells
+against 50,898) and a new layout whose standard cells took 2.9% more
+area and 2.2% more wire, within every limit: setup +22.5 ps at SS, hold
++8.4 ps at FF, static drop 0.96%. The release checks were not reached.
+A second attempt at the release checks alone, started on other cores
+with ``THREADS=7``, began to rebuild the tile, because the thread count
+is part of each layout stage's stamp, and was stopped. The release
+checks must run with the thread count of the layout.
+
+Commit 0673f78 lets ``make signoff`` pass ``--record`` to the sign-off,
+so that the run after an intended change writes its own figures to
+``runs/signoff.csv``.
+
+Third run, commit 0673f78
+-------------------------
+
+The third run is the release. It took 87.4 minutes and ended with
+SIGNOFF PASS at both levels, each with every check passed or not
+applicable, and every release check passed::
+
+    SIGNOFF PASS hisq_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS hisq_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+The layouts and every sign-off figure equal those of the second run,
+and the cluster's new figures are those now in ``runs/signoff.csv``.
+
+==================================  =========================  =========================
+figure                              ``hisq_tile``              ``hisq_cluster``
+==================================  =========================  =========================
+setup slack at SS                   +25.1 ps                   +22.5 ps
+hold slack at FF                    +9.2 ps                    +8.4 ps
+clock latency at SS / FF            267 / 139 ps               483 / 269 ps
+clock skew / port skew              8.3 / 3.7 ps               55.8 / 27.3 ps
+clock slew at TT                    26.3 ps                    35.2 ps
+static drop                         0.42% (2.96 mV)            0.96% (6.72 mV)
+utilization                         62.8%                      66.1%
+logic cells at sign-off             17,076                     50,640 (the top's own)
+line / branch coverage              100 / 100%                 99.3 / 98.8%
+mutants caught, all / control       30 of 30 / 19 of 20        27 of 30 / 19 of 20
+workload power (estimate)           5.25 mW                    162.0 mW
+DRC, LVS                            clean                      clean
+==================================  =========================  =========================
+
+The release checks gave:
+
+==================================  =========================  =========================
+figure                              ``hisq_tile``              ``hisq_cluster``
+==================================  =========================  =========================
+RVT / LVT / SLVT before recovery    75.5 / 19.5 / 5.0%         82.6 / 8.1 / 9.2%
+RVT / LVT / SLVT after recovery     92.0 / 5.9 / 2.1%          92.5 / 3.1 / 4.4%
+leakage at TT, before / after       11.04 / 5.80 uW            0.149 / 0.082 mW
+leakage at TT with macros           --                         2.81 / 2.71 mW (estimate)
+scan chains shifted                 2 of 1,182 flops each      16 on clk (2,129 to 2,132
+                                                               flops), 1 on cfg_clk (177)
+flat timing, func                   --                         setup +10.2 ps at SS,
+                                                               hold +9.0 ps at FF
+flat timing, shift                  --                         hold +22.9 ps at SS,
+                                                               +9.0 ps at FF
+four-state simulation               --                         registers, workload,
+                                                               core_reset, cfg_reset pass
+==================================  =========================  =========================
+
+Leakage counts the placed standard cells of the level, with taps, fill
+and decap left out. The cluster's leakage with macros adds the tiles'
+and the SRAMs' views, so it rests on the SRAMs' typical-only model.
+``make handoff`` wrote the cluster's GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and SDC by mode, the tile's views and both levels'
+Vt-mix reports, with SHA256SUMS.
+
+The sign-off left these out, by its own notes, and nothing here checks
+them further:
+
+- DRC ran on a draw of windows (36 of 50 in the tile, 252 of 1,260 in
+  the cluster) and does not judge markers of the rules that stock
+  blocks break too (12,717 and 284,000).
+- Equivalence of RTL and netlist rests on 20,000 random cycles for 578
+  of 7,199 compare points of the tile and 103 of 50,258 of the cluster,
+  and compares only with scan_en low.
+- Power comes from a simulation without cell delays, so glitch power is
+  left out, and the SRAMs' power and the paths that touch them rest on
+  their typical-only view.
+- Coverage leaves 11 lines and 8 branches of the cluster unreached,
+  most of them default arms of case statements.
+
+Flat timing ran with 1,324 drivers left without parasitics. A probe on
+this run's netlists found every one of them to be an output with no
+load, so no timed net is among them. The cluster's timing models leave
+out the clock-crossing bounds, which are ``set_max_delay`` between the
+two clocks.
+
+The routed levels are pictured in ``doc/pictures/hisq_tile_final.png``
+and ``doc/pictures/hisq_cluster_final.png``, drawn by ``make
+tile-picture-final cluster-picture-final`` from this run's databases.
