@@ -107,8 +107,8 @@ First review
      - moderate
      - Bumps at 50 um or less per rail, each fed as several points on
        the M9 straps under a 16-um pad.
-     - Sign-off ir at both levels and the flat sum of the two drops (not
-       run yet).
+     - Sign-off ir at both levels in the release run: 0.42% in the tile
+       and 0.96% in the cluster, 1.38% together against 2% a rail.
    * - R11
      - The halo and reduction pins sit 84 um from the nearest rows, so
        their ports cannot be registered at the pins.
@@ -116,7 +116,7 @@ First review
      - Their registers stand on the north edge of the logic strip; the
        crossing is counted in their budgets.
      - ``make cluster-check-floorplan`` (pin edges); sign-off timing of
-       those ports (not run yet; they meet at placement).
+       every port in the release run, met at SS and FF in both modes.
 
 Second review
 -------------

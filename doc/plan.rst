@@ -550,15 +550,17 @@ Sizes
 
 The synthesized sizes below are the cells of each level's synthesis at
 SS with the three threshold flavors, buffers and ties aside, as the
-sign-off counts them (``make signoff``, commit de290da, RTL of commit
-30e2161). The last row comes from the placed levels (``make tile-place
-cluster-place``): eight tiles of 18,145 cells and the top's 79,474.
+sign-off counts them in the release run (``make signoff
+SIGNOFF_FLAGS=--record``, commit 0673f78, RTL of commit b79212d). The
+last row comes from the placed levels of commit de290da (``make
+tile-place cluster-place``): eight tiles of 18,145 cells and the top's
+79,474.
 
 ================================  ===========  ========  ================================
 level                             planned      ceiling   synthesized
 ================================  ===========  ========  ================================
 ``hisq_tile``                     26,000       52,000    17,076 (2,364 flops)
-``hisq_cluster``, own logic       19,000       38,000    50,814 (15,330 flops)
+``hisq_cluster``, own logic       19,000       38,000    50,640 (15,344 flops)
 all, placed, taps left out        227,000      --        224,634
 ================================  ===========  ========  ================================
 
@@ -640,7 +642,8 @@ Frozen outline
 ~~~~~~~~~~~~~~
 
 The outlines below are frozen with the RTL. They are the figures of the
-routed levels in the release run (``make signoff`` at commit de290da).
+routed levels in the release run (``make signoff
+SIGNOFF_FLAGS=--record`` at commit 0673f78, RTL of commit b79212d).
 Utilization is the area of the placed standard cells, taps included and
 fill left out, and at the cluster also of the tiles and SRAMs, over the
 core.
@@ -651,7 +654,7 @@ figure               ``hisq_tile``         ``hisq_cluster``
 die                  96.12 x 48.06 um      416.88 x 297.00 um
 core                 93.96 x 46.98 um      414.72 x 294.84 um
 aspect ratio         2.00:1                1.404:1
-utilization          62.8%                 65.7%
+utilization          62.8%                 66.1%
 routing layers       M2 to M6              M2 to M7, supply on M8 and M9
 channels             none                  9.72 um between tile columns,
                                            9.99 um between tile rows,
