@@ -14,80 +14,117 @@ registers are in [doc/interface.rst](doc/interface.rst), the integration
 notes in [doc/integration.rst](doc/integration.rst), the verification
 plan in [doc/verification.rst](doc/verification.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst). Runs that
-decided something are recorded in [runs/](runs/runs.rst).
+decided something are recorded in [runs/](runs/runs.rst); the release
+run is [runs/release.rst](runs/release.rst).
 
 ## Status
 
-Both levels have a whole sign-off run that ends SIGNOFF PASS: the tile
-(`hisq_tile`, commit cf5d88e, `make tile-signoff`) and the cluster
-(`hisq_cluster`, commit a085daa, see
-[runs/cluster_signoff_1.rst](runs/cluster_signoff_1.rst)). The cluster's
-run read the routed tile's views from a scratch folder
-(`-D tile_views=...`), because `build/tile/views` was not yet rewritten
-from the routed tile; run `make tile-views` before `make cluster-signoff`.
-No single `make signoff` from a clean checkout has been run, the RTL is
-not frozen and the hand-off views are not written, so the design is not
-released. Cluster figures: setup +23.5 ps at SS, hold +12.0 ps at FF,
-IR drop 0.96% against 1.5%, flat timing across both levels +10.3 ps setup
-and +9.3 ps hold at FF, SLVT 4.0% and RVT 92.4% of the top's own cells
-after recovery, leakage of the top's own cells 0.141 mW before recovery
-and 0.073 mW after (2.70 mW with tiles and SRAMs, an estimate since the
-SRAMs have a typical-only model).
+The RTL is frozen at commit b79212d. From there on an RTL change needs a
+reason from a report, a review or a failing test, and CI measures
+coverage.
 
-![routed tile](doc/pictures/hisq_tile_final.png)
+`make signoff SIGNOFF_FLAGS=--record` at commit 0673f78 (RTL of
+b79212d), from a clean checkout on eight cores, built both levels from
+RTL to GDS and ended SIGNOFF PASS for the tile (26 checks passed) and
+for the cluster (29 checks passed, the levels check among them). The
+project's own release checks passed on the same databases: scan shift
+through every chain, flat timing across both levels, the four-state
+simulation, the Vt-mix and leakage reports, and the hand-off views. The
+run took 87 minutes and wrote the cluster's figures to
+`runs/signoff.csv`, which the sequencer change had moved. Both levels
+are signed off at 850 MHz with the Vt mix met at each. The one target
+of the specification that is missed is the size of the top's own logic
+(see *Open items*).
 
 | target | limit | measured | commit, command |
 |---|---|---|---|
-| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | cf5d88e, `make tile-gds tile-signoff` |
-| tile setup WNS at SS, signed off | 0 | +25.1 ps | cf5d88e, `make tile-signoff` |
-| tile hold WNS at FF, signed off | 0 | +9.2 ps | cf5d88e, `make tile-signoff` |
-| tile static IR drop | at most 0.5% | 0.42% | cf5d88e, `make tile-signoff` |
-| tile SLVT / RVT, routed, after recovery | at most 28% / at least 30% | 2.1% / 92.0% | cf5d88e, `make tile-vt-mix TILE_VT_DESIGN=build/tile/12_final.def` |
-| tile leakage at TT, before / after recovery | reported | 11.04 / 5.80 uW | cf5d88e, `make tile-vt-mix TILE_VT_DESIGN=build/tile/12_final.def TILE_VT_BEFORE=build/tile/10_eco.def` |
-| iteration cycles, testbench workload | at most 21,500 | 21,149 | 692a89e, `signoff run signoff/hisq_cluster.toml --only bench` |
-| iteration cycles, model estimate | at most 21,500 | 21,290 | e999fa7, `python3 model/stalls.py` |
-| cluster setup WNS at SS, placed | within 5% of the period (-59 ps) | +24.4 ps | 692a89e, `make cluster-place cluster-report` |
-| tile cells, synthesized | ceiling 52,000 | 17,078 | 692a89e, `make tile-synth` |
-| top's own cells, synthesized | ceiling 38,000 | 51,968 (over) | 692a89e, `make cluster-synth` |
-| cluster SLVT / RVT, placed | at most 28% / at least 30% | 7.7% / 83.5% | 692a89e, `make cluster-place cluster-report` |
+| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| cluster whole sign-off, levels check included | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| setup WNS at SS, tile / cluster | 0 | +25.1 / +22.5 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| hold WNS at FF, tile / cluster | 0 | +9.2 / +8.4 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| flat timing across both levels, SS setup / FF hold, both modes | 0 | +10.2 ps / +9.0 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| static IR drop, tile / cluster | 0.5% / 1.5%, together 2% a rail | 0.42% / 0.96% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| SLVT / RVT of the tile, after recovery | at most 28% / at least 30% | 2.1% / 92.0% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| SLVT / RVT of the top's own cells, after recovery | at most 28% / at least 30% | 4.4% / 92.5% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| tile leakage at TT, before / after recovery | reported | 11.04 / 5.80 uW | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| top's own leakage at TT, before / after recovery | reported | 0.149 / 0.082 mW (2.81 / 2.71 mW with tiles and SRAMs, an estimate) | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| SRAM and tile clock pins against the registers' mean arrival | within 30 ps | +28.6 ps at worst (SRAM pair p0, p1 at SS) | 0673f78, `make signoff SIGNOFF_FLAGS=--record`, `build/cluster/reports/12_final/clock.rpt` |
+| port register skew, cluster | 58.8 ps | 27.3 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| tile clock insertion delay | recorded | 267 ps at SS, 139 ps at FF | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| scan shift, 2 tile chains and 17 cluster chains | every chain | pass, every chain | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| four-state simulation, control outputs after reset | none unknown | pass | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| iteration cycles, testbench workload | at most 21,500 | 21,149 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
 | outer-pass latency to red_sum | at most 18 cycles | 16 | 3468666, RTL count in the vector unit and feeder |
-| cluster outline | 1.4:1, channels at most 10 um | 416.88 x 297.0 um, 1.404:1, channels 9.72 and 9.99 um | e36bcaf, `make cluster-floorplan` |
-| mutants caught, cluster | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | 7c1ca5d, `make bench-cluster` |
-| mutants caught, tile | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 7c1ca5d, `make bench-tile` |
+| line / branch coverage, cluster | 90% / 90% | 99.3% / 98.8% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| line / branch coverage, tile | 90% / 90% | 100% / 100% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| mutants caught, cluster | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| mutants caught, tile | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| tile cells | ceiling 52,000 | 17,076 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| top's own cells | ceiling 38,000 | 50,640 (over) | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| tile outline | 2:1, 58% utilization | 2.00:1, 58% of the synthesized area at sizing, 62.8% routed | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| cluster outline | 1.4:1, channels at most 10 um | 1.404:1, channels 9.72 and 9.99 um | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| DRC and LVS, both levels | clean | clean | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| workload power, cluster | reported | 162.0 mW (estimate) | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
 
-Setup figures are at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip
-variation and 35 ps of setup and 8 ps of hold uncertainty; placed
-figures have ideal clocks. Leakage and power that include the SRAMs rest
-on their typical-only model and are estimates.
+Setup figures are at SS (0.63 V, 100 C) and hold at FF, from the
+sign-off's extracted parasitics with 5% on-chip variation and 35 ps of
+setup and 8 ps of hold uncertainty. Leakage at TT counts the placed
+standard cells, with taps, fill and decap left out; power and leakage
+that include the SRAMs rest on their typical-only model and are
+estimates.
+
+The frozen outlines are those of the release run:
+
+| figure | `hisq_tile` | `hisq_cluster` |
+|---|---|---|
+| die | 96.12 x 48.06 um | 416.88 x 297.00 um |
+| core | 93.96 x 46.98 um | 414.72 x 294.84 um |
+| aspect ratio | 2.00:1 | 1.404:1 |
+| utilization, routed | 62.8% | 66.1% |
+| channels | none | 9.72 um between tile columns, 9.99 um between tile rows |
+| routing layers | M2 to M6, a third of M6 left to the top | M2 to M7, supply on M8 and M9 |
 
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` calls it on a clean checkout and
 it ends with a count of passed and failed checks. It needs the installed
-`signoff` command (the project's sign-off), the team's synthesis,
-layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Verilator and Python 3
-with NumPy. Build results go to `build/`.
+`signoff` command (the project's sign-off, of which only SIGNOFF PASS is
+signed off), the team's synthesis, layout, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst), OpenROAD, Verilator
+and Python 3 with NumPy. Build results go to `build/`. Runs are pinned
+to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 
 | command | result |
 |---|---|
-| `make ci` | model tests, the bench and its mutants at both levels, four-state and random-start runs, both levels through placement with their checks, early sign-off, equivalence |
+| `make ci` | model tests, the bench with coverage and mutants at both levels, four-state and random-start runs, both levels through placement with their checks, early sign-off, equivalence |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of each (tile first), the release checks and the hand-off |
+| `make handoff` | `build/handoff/`: cluster GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, the tile's views, the Vt-mix reports and SHA256SUMS |
+| `make tile-signoff`, `make cluster-signoff` | one level to GDS and its whole sign-off |
 | `make tile-place`, `make cluster-place` | a level from RTL to detailed placement |
-| `make tile-report`, `make cluster-report` | timing, cells and utilization of a placed level |
-| `make tile-views` | the placed tile's LEF and Liberty at SS, FF and TT |
+| `make cluster-flat-timing` | timing across both levels at SS and FF, both modes |
+| `make tile-scan-shift`, `make cluster-scan-shift` | a shift through every scan chain of a netlist |
+| `make cluster-vt-mix` | Vt mix and leakage at TT of both levels, of the placed databases unless others are named, as `make signoff` does |
 | `make bench-four-state`, `make bench-random-start` | the testbench in the simulator |
 | `python3 model/gen_cases.py` | the test cases under `tests/cases/`, from the model |
 
 ## Open items
 
-- One `make signoff` from a clean checkout to GDS at both levels, with
-  the tile's views written by `make tile-views` from the routed tile.
-- The top's own logic is 51,968 cells against the plan's ceiling of
-  38,000 (see the specification, *Sizes*).
-- Five mutants survive at the cluster level; four are argued unreachable
-  and one (a timing-only change in the gather) needs a cycle-exact
-  check of the stall count in the bench.
-- The hand-off views (cluster GDS, LEF and Liberty at SS and FF) are not
-  written by make yet. The SRAM clock pins sit within 30 ps of the
-  registers only narrowly (+29.1 ps at SS).
-- RTL freeze is not declared.
+- The top's own logic is 50,640 cells against the plan's ceiling of
+  38,000 (row `top_cells_ceiling` in `tb/pending`, and the
+  specification, *Sizes*). Sign-off's size bar of 57,000 passes.
+- Five mutants survive: 2, 4, 25 and 100 at the cluster and 92 at the
+  tile. Each changes nothing that the ports show under the
+  specification (verification plan, *Mutants*), and no test catches
+  them, so they stand as weaknesses of the testbench.
+- The clock pins of SRAM pair p0, p1 arrive 28.6 ps after the registers'
+  mean at SS, within the 30 ps limit with little margin.
+- The cluster's timing models leave out the clock-crossing bounds,
+  which are `set_max_delay` between clk and cfg_clk.
+- Power, leakage with macros, IR drop and the timing of paths through
+  the SRAMs rest on the SRAMs' typical-only model and are estimates.
+- The sign-off's DRC judges a draw of windows (36 of 50 in the tile,
+  252 of 1,260 in the cluster), its RTL equivalence leaves 578 compare
+  points of the tile and 103 of the cluster to 20,000 random cycles,
+  and its power leaves out glitches. Nothing here
+  checks these further.
+- Coverage leaves 11 lines and 8 branches of the cluster unreached.
