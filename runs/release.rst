@@ -50,10 +50,11 @@ change. The change brought a new synthesis of the top (50,742 cells
 against 50,898) and a new layout whose standard cells took 2.9% more
 area and 2.2% more wire, within every limit: setup +22.5 ps at SS, hold
 +8.4 ps at FF, static drop 0.96%. The release checks were not reached.
-A second attempt at the release checks alone, started on other cores
-with ``THREADS=7``, began to rebuild the tile, because the thread count
-is part of each layout stage's stamp, and was stopped. The release
-checks must run with the thread count of the layout.
+A cluster sign-off with ``--record`` and the release checks were then
+started on this run's databases, the checks on other cores with
+``THREADS=7``. The checks began to rebuild the tile, because the thread
+count is part of each layout stage's stamp, and both were stopped. The
+release checks must run with the thread count of the layout.
 
 Commit 0673f78 lets ``make signoff`` pass ``--record`` to the sign-off,
 so that the run after an intended change writes its own figures to
