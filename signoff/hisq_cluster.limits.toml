@@ -1,7 +1,7 @@
 # HISQ normal-operator cluster: eight hisq_tile partitions, twenty SRAMs and the top's own logic.
 kind = "block"
 kit = "asap7"
-cells = 38000                     # twice the planned 19,000 cells of the top's own logic, as a ceiling
+cells = 101400                    # twice the 50,700 synthesized cells of the top's own logic at N = 3, as a ceiling
 
 [limits]
 ir_drop_pct = 1.5                 # the cluster's share of the 2% per rail; each tile takes 0.5
@@ -87,3 +87,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 21500
+
+# frozen outline: 416.88 x 297.00 um, 1.4:1, channels of at most 10 um between tiles
+[[goal]]
+figure = "die_area_um2"
+max = 123814

@@ -2,7 +2,7 @@
 # Port budgets of a partition follow the cluster's and stand in the project's own configuration.
 kind = "block"
 kit = "asap7"
-cells = 52000                     # twice the planned 26,000 cells, as a ceiling
+cells = 34200                     # twice the tile's 17,100 synthesized cells, as a ceiling
 
 [limits]
 ir_drop_pct = 0.5                 # the tile's share of the 2% per rail; the cluster takes 1.5
@@ -27,3 +27,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# frozen outline: 96.12 x 48.06 um, 2:1, 58% utilization of the synthesized cells with scan
+[[goal]]
+figure = "die_area_um2"
+max = 4620
