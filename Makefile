@@ -211,4 +211,5 @@ release-checks:
 	$(MAKE) cluster-scan-shift CLUSTER_SCAN_NETLIST=$(CLUSTER_DIR)/12_final.v TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v
 	$(MAKE) cluster-flat-timing
 	$(MAKE) bench-four-state
+	$(MAKE) bench-monitors
 	$(MAKE) handoff

@@ -413,6 +413,28 @@ The same runs are also made in four-state simulation and from a random
 two-state start of the design, whose commands stand in tools/ with those
 of the other tools.
 
+Internal monitors
+~~~~~~~~~~~~~~~~~
+
+The sign-off bench drives and reads the ports alone. Conditions that only
+the inside of the design shows are watched by monitor modules that
+``make bench-monitors`` binds into ``hisq_cluster_tb`` (``tb/monitors.f``,
+``tb/hisq_monitor_binds.sv``) in a four-state run of each of the twelve
+runs. A monitor reports a fault with ``$error``, which fails the run, and
+prints its counts at the end, so that a run in which it saw nothing can
+be told from one in which it did not run.
+
+The outer-pass monitor reads beat_valid at the eight tile pins and
+red_sum_valid. The first red_sum offer after tile beats is ``p . q``,
+since the update pass sends no beats to the tiles. It counts the clk
+edges from the last edge at which a tile took a beat to the first edge at
+which red_sum_valid is high, fails any offer over 18 cycles
+(*HISQ normal-operator cluster*, Outer-pass latency), and prints the
+worst of each run. The target prints
+``FIGURE outer_to_reduction_cycles N`` as the worst over all runs.
+``make bench-monitors-fault`` binds the monitor with a limit of 15, and
+the workload run must then fail.
+
 Mutants
 ~~~~~~~
 

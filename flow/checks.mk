@@ -19,7 +19,7 @@ define scan-shift
 	cat $(4).log
 endef
 
-.PHONY: tile-vt-mix tile-vt-mix-fault tile-scan-shift tile-scan-shift-fault cluster-vt-mix cluster-scan-shift
+.PHONY: bench-monitors bench-monitors-fault tile-vt-mix tile-vt-mix-fault tile-scan-shift tile-scan-shift-fault cluster-vt-mix cluster-scan-shift
 
 # tile, whose DEF and netlist come with the checkpoint of their stage; a database
 # before leakage recovery is reported without judging the limits
@@ -108,3 +108,31 @@ define newline
 
 
 endef
+
+# internal monitors bound into the testbench, in all twelve runs; the worst outer-pass latency over them
+MONITOR_DIR ?= $(SIM_DIR)/monitors
+BENCH_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/hisq_cluster.json)
+
+# $(call monitor-run,NAME,BINDS,LOG)
+define monitor-run
+	$(BENCH_SIM) -f $(SIM_DIR)/files.f $(shell cat tb/monitors.f | grep -v binds) $(2) +test=$(1) +period_ns=1.176 > $(3) 2>&1 \
+	    || { tail -n 20 $(3); echo "monitors: $(1) failed in the simulator"; exit 1; }
+	grep -qx "BENCH PASS" $(3) && ! grep -q "BENCH FAIL" $(3) || { tail -n 20 $(3); echo "monitors: $(1) did not pass"; exit 1; }
+	grep -q "^monitor outer_latency: " $(3) || { echo "monitors: $(1) printed no outer_latency count"; exit 1; }
+endef
+
+bench-monitors: $(SIM_DIR)/files.f tb/monitors.f
+	@mkdir -p $(MONITOR_DIR)
+	$(foreach run,$(BENCH_RUNS),$(call monitor-run,$(run),tb/hisq_monitor_binds.sv,$(MONITOR_DIR)/$(run).log)$(newline))
+	@grep "^monitor " $(MONITOR_DIR)/*.log | sed "s|^$(MONITOR_DIR)/||"
+	@awk '$$1 == "FIGURE" && $$2 == "outer_to_reduction_cycles" { n++; if ($$3 > worst) worst = $$3 } \
+	    END { if (n == 0) { print "monitors: no run measured an outer pass"; exit 1 } \
+	          printf "FIGURE outer_to_reduction_cycles %d (worst of %d runs)\n", worst, n }' $(MONITOR_DIR)/*.log \
+	    | tee $(MONITOR_DIR)/summary.txt
+
+# a latency limit below the design's must fail the run
+bench-monitors-fault: $(SIM_DIR)/files.f tb/monitors.f
+	@mkdir -p $(MONITOR_DIR)
+	! $(BENCH_SIM) -f $(SIM_DIR)/files.f $(shell cat tb/monitors.f | grep -v binds) tests/cases/outer_latency_fault/binds.sv \
+	    +test=workload +period_ns=1.176 > $(MONITOR_DIR)/fault_latency.log 2>&1
+	grep -E "outer pass: p.q offered on red_sum [0-9]+ cycles after the last tile beat, limit 15" $(MONITOR_DIR)/fault_latency.log

@@ -10,6 +10,8 @@ checks=(
     bench-tile
     bench-four-state
     bench-random-start
+    bench-monitors
+    bench-monitors-fault
     tile-place
     tile-report
     tile-check-floorplan
