@@ -206,6 +206,7 @@ signoff:
 	$(MAKE) release-checks
 
 release-checks:
+	$(MAKE) tile-size cluster-size
 	$(MAKE) cluster-vt-mix $(final_vt_mix)
 	$(MAKE) tile-scan-shift TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v
 	$(MAKE) cluster-scan-shift CLUSTER_SCAN_NETLIST=$(CLUSTER_DIR)/12_final.v TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v

@@ -136,3 +136,21 @@ bench-monitors-fault: $(SIM_DIR)/files.f tb/monitors.f
 	! $(BENCH_SIM) -f $(SIM_DIR)/files.f $(shell cat tb/monitors.f | grep -v binds) tests/cases/outer_latency_fault/binds.sv \
 	    +test=workload +period_ns=1.176 > $(MONITOR_DIR)/fault_latency.log 2>&1
 	grep -E "outer pass: p.q offered on red_sum [0-9]+ cycles after the last tile beat, limit 15" $(MONITOR_DIR)/fault_latency.log
+
+# synthesized standard cells of each level against the specification's ceiling
+SIZE_CHECK = python3 scripts/check_size.py
+.PHONY: tile-size cluster-size size-fault
+
+tile-size: $(TILE_DIR)/synth/$(TILE).v
+	$(SIZE_CHECK) --name $(TILE) --netlist $< --limits signoff/$(TILE).limits.toml
+
+cluster-size: $(CLUSTER_DIR)/synth/$(CLUSTER).v
+	$(SIZE_CHECK) --name $(CLUSTER) --netlist $< --limits signoff/$(CLUSTER).limits.toml
+
+# a ceiling below the design's and a missing netlist must both fail
+size-fault: $(TILE_DIR)/synth/$(TILE).v
+	@mkdir -p $(CHECKS_DIR)
+	! $(SIZE_CHECK) --name $(TILE) --netlist $< --limits tests/cases/size_check/low_ceiling.toml > $(CHECKS_DIR)/size_fault.log
+	grep -E "^FAIL size: $(TILE) has [0-9,]+ standard cells against the ceiling of 16,000" $(CHECKS_DIR)/size_fault.log
+	! $(SIZE_CHECK) --name $(TILE) --netlist $(CHECKS_DIR)/absent.v --limits signoff/$(TILE).limits.toml > $(CHECKS_DIR)/size_absent.log
+	grep -F "FAIL size: $(TILE): cannot read its inputs" $(CHECKS_DIR)/size_absent.log

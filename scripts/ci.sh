@@ -13,6 +13,8 @@ checks=(
     bench-monitors
     bench-monitors-fault
     tile-place
+    tile-size
+    size-fault
     tile-report
     tile-check-floorplan
     tile-check-floorplan-fault
@@ -24,6 +26,7 @@ checks=(
     tile-scan-shift
     tile-scan-shift-fault
     cluster-place
+    cluster-size
     cluster-report
     cluster-check-bumps
     cluster-check-floorplan
