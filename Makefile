@@ -112,9 +112,10 @@ $(TILE_GDS): $(TILE_DIR)/stamps/gds
 
 tile-gds: $(TILE_GDS)
 
-# the whole sign-off of the routed tile, which the cluster's sign-off reads; SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv, after a change that is meant to move them
-SIGNOFF_FLAGS ?=
+# the whole sign-off of the routed tile at the release bars, which the cluster's sign-off reads;
+# SIGNOFF_FLAGS="--release --record" also writes the figures to runs/signoff.csv, after a change that is
+# meant to move them, and SIGNOFF_FLAGS= runs without the bars
+SIGNOFF_FLAGS ?= --release
 tile-signoff: $(TILE_GDS)
 	$(PIN) signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)
 
