@@ -191,11 +191,11 @@ tile-picture-final: $(TILE_DIR)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/12_final.def PICTURE=doc/pictures/hisq_tile_final.png PICTURE_RESOLUTION=0.12 \
 	    openroad -no_init -exit flow/picture.tcl > $(TILE_DIR)/logs/picture_final.log 2>&1
 
-# the routed cluster's picture in the README
+# the routed cluster's picture in the README: its floorplan, with the macros, pins and labels but no wires
 cluster-picture-final: $(CLUSTER_DIR)/12_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER_DIR)/12_final.def PICTURE=doc/pictures/hisq_cluster_final.png \
-	    PICTURE_RESOLUTION=0.7 PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" openroad -no_init -exit flow/picture.tcl \
-	    > $(CLUSTER_DIR)/logs/picture_final.log 2>&1
+	    PICTURE_RESOLUTION=0.7 PICTURE_VIEW=floorplan PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" \
+	    openroad -gui -no_init -exit flow/picture.tcl > $(CLUSTER_DIR)/logs/picture_final.log 2>&1
 
 # a release from the committed files: both levels to GDS with their whole sign-off runs, the tile first,
 # the project's own checks on the routed databases, and the hand-off
