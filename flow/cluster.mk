@@ -161,10 +161,28 @@ cluster-stage-picture: $(CLUSTER_DIR)/$(STAGE).odb
 	    PICTURE_RESOLUTION=0.1 PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" $(PIN) openroad -no_init -exit flow/picture.tcl \
 	    > $(CLUSTER_DIR)/logs/stage_picture.log 2>&1
 
-# the cluster's own views for the chip, one corner a session, and its constraints in each mode
+# parasitics of the final routes at each sign-off corner, one session a corner, for the chip's timing and the
+# cluster's views; $(call corner-parasitics,FOLDER,DESIGN)
+define corner-parasitics
+$(1)/stamps/parasitics: $(1)/12_final.odb flow/parasitics.tcl FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS)
+
+$(1)/12_final_ss.spef $(1)/12_final_ff.spef &: $(1)/stamps/parasitics
+	@mkdir -p $(1)/logs
+	for corner in SS FF; do \
+	    DESIGN=$(2) BUILD=$(1) CORNER=$$$$corner STAGE_INPUT=12_final $$(LAYOUT) flow/parasitics.tcl \
+	        > $(1)/logs/parasitics_$$$$corner.log 2>&1 || { tail -n 30 $(1)/logs/parasitics_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(eval $(call corner-parasitics,$(TILE_DIR),$(TILE)))
+$(eval $(call corner-parasitics,$(CLUSTER_DIR),$(CLUSTER)))
+
+# the cluster's own views for the chip, one corner a session with that corner's parasitics, and its constraints in each mode
 CLUSTER_HANDOFF_VIEWS := $(CLUSTER_DIR)/views/$(CLUSTER).lef $(foreach corner,ss ff,$(CLUSTER_DIR)/views/$(CLUSTER)_$(corner).lib) \
 	$(foreach mode,func shift,$(CLUSTER_DIR)/views/$(CLUSTER)_$(mode).sdc)
-$(CLUSTER_DIR)/stamps/views: $(CLUSTER_DIR)/12_final.odb flow/cluster/views.tcl flow/cluster/constraints.tcl FORCE
+$(CLUSTER_DIR)/stamps/views: $(CLUSTER_DIR)/12_final.odb $(CLUSTER_DIR)/12_final_ss.spef $(CLUSTER_DIR)/12_final_ff.spef \
+	flow/cluster/views.tcl flow/cluster/constraints.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(CLUSTER_HANDOFF_VIEWS) &: $(CLUSTER_DIR)/stamps/views
@@ -183,17 +201,26 @@ $(CLUSTER_HANDOFF_VIEWS) &: $(CLUSTER_DIR)/stamps/views
 .PHONY: cluster-views handoff
 cluster-views: $(CLUSTER_HANDOFF_VIEWS)
 
-# what chip integration takes: layout, abstract, timing views, netlist, parasitics and constraints of the cluster,
-# the tile's own, which the cluster's GDS and netlist hold, and the Vt-mix and leakage reports of both levels
+# what chip integration takes: layout, abstract, timing views, netlist, parasitics at each corner and constraints of
+# the cluster, the tile's own, which the cluster's GDS and netlist hold, and the Vt-mix and leakage reports of both levels
 HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := ss ff
 final_vt_mix = TILE_VT_DESIGN=$(TILE_DIR)/12_final.def TILE_VT_BEFORE=$(TILE_DIR)/10_eco.def \
 	CLUSTER_VT_DESIGN=$(CLUSTER_DIR)/12_final.def CLUSTER_VT_BEFORE=$(CLUSTER_DIR)/10_eco.def
-handoff: $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(TILE_VIEWS)/$(TILE).lef
+handoff: $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(TILE_VIEWS)/$(TILE).lef \
+	$(foreach level,$(TILE_DIR) $(CLUSTER_DIR),$(foreach corner,$(HANDOFF_CORNERS),$(level)/12_final_$(corner).spef))
 	$(MAKE) cluster-vt-mix $(final_vt_mix)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/$(CLUSTER) $(HANDOFF_DIR)/$(TILE)
-	cp $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(CLUSTER_DIR)/12_final.v $(CLUSTER_DIR)/12_final.spef $(HANDOFF_DIR)/$(CLUSTER)/
-	cp $(CHECKS_DIR)/cluster/vt_mix.rpt $(CHECKS_DIR)/cluster/vt_mix_before.rpt $(HANDOFF_DIR)/$(CLUSTER)/
+	cp $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(HANDOFF_DIR)/$(CLUSTER)/
+	cp $(CLUSTER_DIR)/12_final.v $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER).v
 	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
-	    $(TILE_GDS) $(TILE_DIR)/12_final.v $(TILE_DIR)/12_final.spef $(HANDOFF_DIR)/$(TILE)/
+	    $(TILE_GDS) $(HANDOFF_DIR)/$(TILE)/
+	cp $(TILE_DIR)/12_final.v $(HANDOFF_DIR)/$(TILE)/$(TILE).v
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(CLUSTER_DIR)/12_final_$$corner.spef $(HANDOFF_DIR)/$(CLUSTER)/$(CLUSTER)_$$corner.spef && \
+	    cp $(TILE_DIR)/12_final_$$corner.spef $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.spef || exit 1; \
+	done
+	cp $(CHECKS_DIR)/cluster/vt_mix.rpt $(CHECKS_DIR)/cluster/vt_mix_before.rpt $(HANDOFF_DIR)/$(CLUSTER)/
 	cp $(CHECKS_DIR)/tile/vt_mix.rpt $(CHECKS_DIR)/tile/vt_mix_before.rpt $(HANDOFF_DIR)/$(TILE)/
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+
