@@ -214,3 +214,5 @@ release-checks:
 	$(MAKE) bench-four-state
 	$(MAKE) bench-monitors
 	$(MAKE) handoff
+	$(MAKE) handoff-check
+	$(MAKE) handoff-check-fault

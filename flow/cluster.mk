@@ -224,3 +224,33 @@ handoff: $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(TILE_VIEWS)/$(TILE).lef \
 	cp $(CHECKS_DIR)/tile/vt_mix.rpt $(CHECKS_DIR)/tile/vt_mix_before.rpt $(HANDOFF_DIR)/$(TILE)/
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
 
+# The hand-off as chip integration reads it: every view present and as summed, the constraints standing alone,
+# the cluster's abstract and timing view linked as the one instance of a wrapper with the kit alone, and
+# its port budgets timed against the timing view, setup at SS and hold at FF.
+HANDOFF_CHECK = $(PIN) openroad -no_init -exit scripts/handoff_check.tcl
+HANDOFF_CHECK_DIR = $(CHECKS_DIR)/handoff
+handoff_check = HANDOFF_WRAPPER=scripts/handoff_slot.v
+.PHONY: handoff-check handoff-check-fault
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	cd $(HANDOFF_DIR) && sha256sum --quiet -c SHA256SUMS
+	for corner in SS FF; do \
+	    $(handoff_check) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$$corner $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/$$corner.log 2>&1 \
+	        || { grep -E "^(FAIL|Error|handoff_check)" $(HANDOFF_CHECK_DIR)/$$corner.log; exit 1; }; \
+	    grep -A 30 "^group" $(HANDOFF_CHECK_DIR)/$$corner.log; \
+	done
+
+# a timing view without one pin, a missing view, a timing view cut off halfway, one whose output is 1 ns
+# late and constraints that source a file must each fail the check
+handoff-check-fault:
+	@rm -rf $(HANDOFF_CHECK_DIR)/faults && mkdir -p $(HANDOFF_CHECK_DIR)/faults
+	for case in pin:"FAIL cannot read hisq_cluster_ss.lib: .* pin red_sum_valid" missing:"FAIL missing view hisq_cluster/hisq_cluster_ff.lib" \
+	    truncated:"FAIL cannot read hisq_cluster_ss.lib" slow:"FAIL reduction_sum outputs: setup slack -[0-9.]+ ps at SS" \
+	    source:"FAIL hisq_cluster_func.sdc line 1 reads or names a file"; do \
+	    name=$${case%%:*}; \
+	    python3 tests/cases/handoff_check/break.py $$name $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/faults/$$name || exit 1; \
+	    ! $(handoff_check) HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/faults/$$name CORNER=SS $(HANDOFF_CHECK) \
+	        > $(HANDOFF_CHECK_DIR)/faults/$$name.log 2>&1 || exit 1; \
+	    grep -E "$${case#*:}" $(HANDOFF_CHECK_DIR)/faults/$$name.log || exit 1; \
+	done

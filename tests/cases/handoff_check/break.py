@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import os
+import pathlib
+import re
+import sys
+
+LIBERTY = "hisq_cluster/hisq_cluster_ss.lib"
+
+
+def pin_group(text, pin):
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        sys.exit(f"break: no pin {pin} in {LIBERTY}")
+    depth, end = 0, text.index("{", start)
+    while True:
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        end += 1
+        if depth == 0:
+            return start, end
+
+
+def later(match):
+    values = re.sub(r"-?[0-9][0-9.eE+-]*", lambda number: f"{float(number.group()) + 1000.0:g}", match.group(2))
+    return match.group(1) + values
+
+
+# a copy of the hand-off, by links, with one fault:
+# pin: the SS timing view without the group of one pin
+# missing: no FF timing view
+# truncated: the SS timing view cut off halfway
+# slow: every arc of one output pin in the SS timing view 1 ns longer
+# source: the func constraints read a file of the sign-off's installation
+def main():
+    fault, source, target = sys.argv[1:4]
+    source, target = pathlib.Path(source).resolve(), pathlib.Path(target)
+    files = [path.relative_to(source) for path in source.rglob("*") if path.is_file()]
+    if not files:
+        sys.exit(f"break: {source} holds no hand-off")
+    for name in files:
+        (target / name).parent.mkdir(parents=True, exist_ok=True)
+        os.symlink(source / name, target / name)
+
+    text = (source / LIBERTY).read_text()
+    (target / LIBERTY).unlink()
+    if fault == "pin":
+        start, end = pin_group(text, "red_sum_valid")
+        text = text[:start] + text[end:]
+        print(f"break: pin red_sum_valid taken out of {LIBERTY}")
+    elif fault == "slow":
+        start, end = pin_group(text, "red_sum_valid")
+        text = text[:start] + re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*)(values\([^;]*\);)", later, text[start:end]) + text[end:]
+        print(f"break: arcs of red_sum_valid 1 ns longer in {LIBERTY}")
+    elif fault == "source":
+        constraints = target / "hisq_cluster/hisq_cluster_func.sdc"
+        lines = constraints.read_text()
+        constraints.unlink()
+        constraints.write_text("source /opt/signoff/sdc.tcl\n" + lines)
+        print(f"break: {constraints.name} sources a file")
+    elif fault == "missing":
+        (target / "hisq_cluster/hisq_cluster_ff.lib").unlink()
+        print("break: hisq_cluster/hisq_cluster_ff.lib taken out")
+    elif fault == "truncated":
+        text = text[:len(text) // 2]
+        print(f"break: {LIBERTY} cut off after {len(text)} characters")
+    else:
+        sys.exit(f"break: no fault {fault}")
+    (target / LIBERTY).write_text(text)
+
+
+if __name__ == "__main__":
+    main()
