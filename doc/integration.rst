@@ -1,62 +1,127 @@
 HISQ cluster integration notes
 ==============================
 
-These notes list what the chip must provide around each of its 16
-``hisq_cluster`` instances. Ports, registers and protocols are specified
-in *HISQ cluster interface*.
+These notes list what the chip must provide to place, connect, time and
+power each of its 16 ``hisq_cluster`` instances. Ports, registers and
+protocols are specified in *HISQ cluster interface*, and the design in
+*HISQ normal-operator cluster*. Figures of the release layout, which
+change with each release run, are collected under *Figures* at the end.
 
-Views
------
+Placement and pins
+------------------
 
-``make handoff`` builds both levels from the committed files and
-gathers the views below in ``build/handoff/``, with a SHA256SUMS file.
-Each Liberty view is written in a session that has only its own corner
-loaded, from constraints without port driving cells.
+The cluster is a hard macro of class BLOCK, 416.88 x 297.00 um. It
+routes signals on M2 to M7 and its supply on M8 and M9, and its
+abstract has obstructions on M1 to M9. Its supply pins are the VDD and
+VSS straps on M9.
 
-==============================  ==============================================
-file                            content
-==============================  ==============================================
-``hisq_cluster.gds``            the cluster with its tiles merged; the SRAMs
-                                are empty cells of the kit's macro name
-``hisq_cluster.lef``            abstract with pins, obstructions up to M7, and
-                                the supply straps on M8 and M9
-``hisq_cluster_ss.lib``,        timing models at SS (0.63 V, 100 C) and FF
-``hisq_cluster_ff.lib``
-``12_final.v``,                 final netlist and parasitics of the cluster
-``12_final.spef``
-``hisq_cluster_func.sdc``,      functional and scan-shift constraints as the
-``hisq_cluster_shift.sdc``      sign-off reads them, written out flat
-``hisq_tile/*``                 the tile's GDS, LEF, Liberty at SS, FF and TT,
-                                netlist and parasitics, which flat timing needs
-==============================  ==============================================
+=====================================  =====  =====  =====================================
+pins                                   edge   layer  order
+=====================================  =====  =====  =====================================
+``link_data``                          south  M5     each tile column's slots under that
+                                                     column
+``clk``                                south  M5     middle of the edge
+``link_valid``, ``link_ready``         south  M5     beside the link slots
+``halo_in_*``, ``halo_out_*``,         north  M5     west to east: halo in, halo out,
+``red_sum_*``, ``red_scalar_*``                      reduction sum, reduction scalar
+``scan_en``, ``scan_in``,              west   M4     south to north: scan, clocks and
+``scan_out``, ``cfg_clk``,                           resets, register port
+``cfg_rst_n``, ``rst_n``, ``reg_*``
+=====================================  =====  =====  =====================================
 
-The timing models leave out the clock-crossing bounds, which are
-``set_max_delay`` between the two clocks, so a path that crosses inside
-the cluster does not appear in them. Timing across the cluster's edge is
-complete: every port is registered on its own clock.
+Signal pins are 0.3 um long, and the groups of an edge are 2 um apart.
+The north pins stand over the SRAM band, whose obstructions end at M4,
+and their wires cross the 84 um of the band on M5 to M7. The registers
+behind them stand on the north edge of the logic strip under the band,
+and that crossing is counted in the ports' budgets.
 
 Clocks and resets
 -----------------
 
-clk enters in the middle of the south edge and cfg_clk on the west edge.
-The two clocks are asynchronous. In scan shift both run at 100 MHz.
-rst_n must be held low for at least 32 clk cycles and cfg_rst_n for at
-least 8 cfg_clk cycles, with the clocks running. Either reset may be
-applied alone; a core reset leaves the configuration registers and the
-SRAM contents unchanged.
+===========  ===========================================  ================================
+pin          use                                          func / shift
+===========  ===========================================  ================================
+clk          core clock                                   1.176 ns (850 MHz) / 10 ns
+cfg_clk      configuration clock, asynchronous to clk     5.0 ns / 10 ns
+rst_n        core reset, active low, asynchronous at pin  at least 32 clk cycles low
+cfg_rst_n    configuration reset, active low              at least 8 cfg_clk cycles low
+===========  ===========================================  ================================
 
-After a core reset the cluster takes and discards link and halo_in words
-until it accepts a command. The link fabric and the halo network must
-be stopped before that command and restarted after it, from the first
-word of the new work.
+Setup is timed at SS (0.63 V, 100 C) with 35 ps of uncertainty and hold
+at SS and FF with 8 ps, with 5% on-chip variation. The chip must
+treat clk and cfg_clk as asynchronous. Both resets must be held low for
+their minimum length with the clocks running. rst_n enters two-stage
+synchronizers on clk and on cfg_clk, and cfg_rst_n one on cfg_clk.
+Inside the cluster each reset reaches its synchronizers within one core
+period of its pin.
+
+Either reset may be applied alone. A core reset leaves the
+configuration registers and the SRAM contents unchanged. From the
+fourth clk edge after rst_n falls until the core's synchronized reset
+ends, every valid and ready output on clk is low. After the core reset
+the cluster drains: link_ready and halo_in_ready are high, and every
+word offered on link or halo_in is taken and discarded until a command
+is accepted (RESUME ends the drain and does nothing else). The link
+fabric and the halo network must be stopped before that command and
+restarted after it, from the first word of the new work. reg_ack is
+low from the third cfg_clk edge after either reset pin falls until that
+reset has ended as seen on cfg_clk.
+
+Port timing
+-----------
+
+Port budgets are the share of the period that the chip may use outside
+the cluster, counted from the mean clock arrival at the cluster's
+registers. Every port is driven by a BUFx2_ASAP7_75t_R and loaded with
+10 fF.
+
+==================  ==================================  =========  =========  =============
+interface           ports                               input      output     mode
+==================  ==================================  =========  =========  =============
+link stream         ``link_*``                          600 ps     600 ps     func
+halo in and out     ``halo_in_*``, ``halo_out_*``       470 ps     530 ps     func
+reduction           ``red_sum_*``, ``red_scalar_*``     640 ps     640 ps     func
+register port       ``reg_*``, on cfg_clk               2.0 ns     2.0 ns     func
+scan                ``scan_*``                          40%        40%        func
+every port          all                                 40%        40%        shift
+resets              ``rst_n``, ``cfg_rst_n``            0          --         func
+==================  ==================================  =========  =========  =============
+
+A percentage is of the period of the port's clock. scan_in and scan_out
+0 to 15 are on clk, and 16 on cfg_clk. scan_en is 0 in func mode and 1
+in shift mode, where it is timed on clk.
+
+Because the budgets count from the cluster's registers, the chip's
+clock tree must deliver clk and cfg_clk to the cluster's pins early by
+the cluster's insertion delay. The timing views give it as the minimum
+and maximum clock tree paths of each clock pin.
+
+The timing views model func mode only, written with the clock tree
+built. They leave out these arcs:
+
+- Paths between clk and cfg_clk inside the cluster, which the cluster's
+  constraints bound with ``set_max_delay`` of one core period. They
+  start and end on the cluster's own registers and synchronizers, and
+  the cluster's sign-off times them. The chip only has to treat the
+  two clocks as asynchronous.
+- Hold checks of rst_n and cfg_rst_n, which are asynchronous at the
+  pins and enter synchronizers. Their setup arcs stay, and the chip
+  bounds them to one core period with ``set_max_delay``, as the
+  cluster's constraints do.
+- scan_en, which is held at 0 in func mode. Shift mode is timed with the
+  netlist, the parasitics and the shift constraints.
+- reg_addr bits 1 and 0, which the register port ignores.
+
+Every other port is registered on its own clock, so timing across the
+cluster's edge is complete.
 
 Link fabric
 -----------
 
-The fabric supplies 12,760 link words an iteration in the slot layout of
-the interface, with idle slots for tiles that have not started or have
-finished and for each outer-pass mass hop. The fabric is far from the
-cluster, so link_valid and link_data are budgeted at 600 ps on both
+The fabric supplies 12,760 link words an iteration in the slot layout
+of the interface, with idle slots for tiles that have not started or
+have finished and for each outer-pass mass hop. It is far from the
+cluster, so link_valid, link_data and link_ready have 600 ps on both
 sides of the south edge.
 
 Halo network
@@ -65,24 +130,205 @@ Halo network
 Each hop pass sends 5,120 words on halo_out, each tagged with its face
 and its request index. The network delivers a word to the neighbor
 cluster across the opposite face of its tag (a word for a forward hop in
-direction mu goes to the cluster at ``-mu``), and merges the words of
+direction mu goes to the cluster at ``-mu``) and merges the words of
 all faces into request order at halo_in. The throughput goal holds when
-every word arrives within 24 clk cycles of its halo_out handshake. The
-cluster accepts any halo_in word whose request's halo_out word it has
-sent, so the network never waits on the array. Field loads and stores use the
+every word arrives within 24 clk cycles of its halo_out handshake,
+counted to its halo_in handshake at the receiving cluster. The cluster
+accepts any halo_in word whose request's halo_out word it has sent, so
+the network never waits on the array. Field loads and stores use the
 same ports in word order.
 
 Reduction tree
 --------------
 
 After the outer and update passes each cluster offers a 96-bit partial
-sum; the tree adds the 16 sums (the fixed binary point makes the total
+sum. The tree adds the 16 sums (the fixed binary point makes the total
 independent of the order), computes alpha or beta as described in the
 interface, and returns the scalar to every cluster. DOT_POINT must be
-set alike in all clusters.
+set alike in all clusters. The complete ``p . q`` is offered at most 18
+cycles after the last tile takes its last outer-pass beat, and every
+iteration waits on the tree's round trip after it.
+
+Scan
+----
+
+The cluster has 17 scan chains, each in one clock domain. Chain ``i``
+(0 to 15) is on clk and holds a share of the top's flops followed by
+chain ``i mod 2`` of tile ``i / 2``; chain 16 is on cfg_clk. scan_en
+selects shift for every scan flop and enables every clock gate, and the
+chip must hold it at 0 in func mode. In shift mode both clocks run at
+100 MHz and every port has 40% of the period.
 
 Power
 -----
 
-The cluster is supplied on M9 straps. The static drop limit of 2% per
-rail is shared as 0.5% in the tile and 1.5% in the cluster.
+The cluster's grid is M1/M2 rails, M5 and M6 straps, M7 straps over
+everything that reach the tiles' M6 pins, M8 straps at a pitch of
+10 um and M9 straps under the bumps. The bumps of each rail stand on a
+50 um square pitch, the other rail's halfway between them on both axes,
+with the array centred on the die. Each bump has a 16 um pad over three
+M9 straps of its rail, and a fourth strap of the rail runs between the
+columns. A pad feeds the straps under it at points 4 um apart, and
+``signoff/hisq_cluster.bumps.toml`` lists these points as the sources of
+the drop analysis.
+
+The static drop limit of 2% per rail is shared as 0.5% in the tile and
+1.5% in the cluster, which add up along the path from a bump to a tile's
+cell. The cluster's analysis takes the bump points as ideal sources and
+each SRAM at 2.5 mW, so the drop of the chip's own supply path above the
+bumps is outside these 2%.
+
+SRAM model
+----------
+
+The 20 SRAMs are ``fakeram_256x128`` macros of the ASAP7 platform,
+16.72 x 84 um, with pins on M4 along one long edge and obstructions on
+M1 to M4. The kit has only a typical Liberty view and no layout for
+them. Timing through them takes twice the derate (10%) and is an
+estimate, as are the cluster's power, its leakage with macros and its
+drop. The cluster's GDS holds them as empty cells of the kit's macro
+name, and simulation uses the project's model
+``tb/models/fakeram_256x128.sv``.
+
+Views
+-----
+
+``make handoff`` gathers the views below in ``build/handoff/`` from the
+routed databases, with a SHA256SUMS file. ``make handoff-check`` then
+reads them as chip integration does (see *Hand-off check*). Both are
+part of ``make signoff``.
+
+========================================  ===============================================================
+file                                      content and how it is made
+========================================  ===============================================================
+``hisq_cluster/hisq_cluster.gds``         the final DEF streamed with the kit's cells and the tile's
+                                          layout; the SRAMs are empty cells
+``hisq_cluster/hisq_cluster.lef``         abstract of the final database (``write_abstract_lef``):
+                                          pins, obstructions on M1 to M9, supply pins on M9
+``hisq_cluster/hisq_cluster_ss.lib``,     timing models (``write_timing_model``) in func mode, each
+``hisq_cluster/hisq_cluster_ff.lib``      written in a session with its corner alone, its corner's
+                                          parasitics and constraints without port drivers
+``hisq_cluster/hisq_cluster.v``           final netlist without taps, fill and decap; the tiles are
+                                          ``hisq_tile`` instances and the SRAMs ``fakeram_256x128``
+``hisq_cluster/hisq_cluster_ss.spef``,    parasitics of the final routes (``extract_parasitics``), one
+``hisq_cluster/hisq_cluster_ff.spef``     session a corner; ASAP7 has one set of extraction rules, so
+                                          both carry the same values
+``hisq_cluster/hisq_cluster_func.sdc``,   func and shift constraints as the sign-off reads them, with
+``hisq_cluster/hisq_cluster_shift.sdc``   the tree built (``write_sdc``); flat, reading and naming no
+                                          file, with budgets from a register clock pin at the mean
+                                          arrival of the netlist
+``hisq_cluster/vt_mix.rpt``,              Vt mix and leakage at TT of the top after and before
+``hisq_cluster/vt_mix_before.rpt``        leakage recovery (``make cluster-vt-mix``)
+``hisq_tile/hisq_tile.gds``,              the tile's layout and abstract, its M6 corridor left open
+``hisq_tile/hisq_tile.lef``
+``hisq_tile/hisq_tile_ss.lib``,           the tile's timing models, one corner a session, from the
+``hisq_tile/hisq_tile_ff.lib``,           parasitics of its finish stage, as the cluster was built and
+``hisq_tile/hisq_tile_tt.lib``            signed off with them
+``hisq_tile/hisq_tile.v``,                the tile's final netlist and its parasitics at SS and FF, for
+``hisq_tile/hisq_tile_ss.spef``,          flat timing across both levels
+``hisq_tile/hisq_tile_ff.spef``
+``hisq_tile/vt_mix.rpt``,                 Vt mix and leakage at TT of the tile after and before
+``hisq_tile/vt_mix_before.rpt``           leakage recovery
+========================================  ===============================================================
+
+The Vt mix and leakage of both levels are summarized in *HISQ cluster
+Vt mix and leakage*.
+
+Hand-off check
+--------------
+
+``make handoff-check`` checks the sums of the hand-off, and that every
+listed file is there and that the delivered constraints neither read
+nor name a file. It then reads the cluster's LEF and Liberty view into
+an empty OpenROAD session with the kit alone (technology LEF, cell LEF
+and Liberty at the corner), links the cluster as the one instance of a
+wrapper (``scripts/handoff_slot.v``) whose ports are those of the
+interface, and requires every pin of the LEF, the Liberty view and the
+instance to match. It applies the port budgets above in func mode, each
+clock defined at the cluster's pin, and takes the chip's registers at
+the earliest or the latest arrival of the cluster's registers, whichever
+is worse for the check. It reports the worst slack of every port group,
+setup at SS and hold at FF, and fails on a missing view, a file that
+does not read, an unlinked pin, a pin without an arc or a negative
+slack. ``make handoff-check-fault`` runs it on broken copies of the
+hand-off (``tests/cases/handoff_check/break.py``): a Liberty view
+without one pin, a missing view, a Liberty view cut off halfway, one
+output 1 ns late and constraints that source a file. Each must fail
+with its own message. Neither target runs in CI, which does not route.
+
+Figures
+-------
+
+The figures below are from the release run (``make signoff
+SIGNOFF_FLAGS=--record`` at commit 0673f78, RTL of commit b79212d),
+except where a row names another source. The hand-off check rows are
+``make handoff handoff-check`` on that run's databases.
+
+Pins of the abstract, in um from the lower left corner:
+
+==================================  =====  ====================
+pins                                edge   span
+==================================  =====  ====================
+``link_data``                       south  x 54.59 to 348.92
+``clk``                             south  x 208.43
+``link_valid``, ``link_ready``      south  x 251.68 to 252.11
+``halo_in_*``                       north  x 1.60 to 137.82
+``halo_out_*``                      north  x 142.00 to 278.22
+``red_sum_*``                       north  x 282.35 to 384.78
+``red_scalar_*``                    north  x 388.67 to 415.07
+``scan_en``, ``scan_in``,           west   y 121.60 to 146.08
+``scan_out``
+``cfg_clk``, ``cfg_rst_n``,         west   y 148.86 to 150.30
+``rst_n``
+``reg_*``                           west   y 153.04 to 209.20
+==================================  =====  ====================
+
+Measured figures:
+
+=============================================  ==========================================
+figure                                         value
+=============================================  ==========================================
+clk insertion at the registers, SS / FF        434.6 to 513.5 ps / 244.5 to 292.0 ps
+                                               (timing views, hand-off check)
+cfg_clk insertion at the registers, SS / FF    149.6 to 167.6 ps / 80.7 to 91.2 ps
+                                               (timing views, hand-off check)
+clk latency, SS / FF                           483 / 269 ps (sign-off)
+port register skew                             27.3 ps (sign-off)
+outer pass to ``p . q`` on red_sum             worst 16 cycles of the limit 18
+                                               (``make bench-monitors``, commit 9ac3adc)
+scan chains                                    16 on clk of 2,129 to 2,132 flops,
+                                               1 on cfg_clk of 177 flops
+bumps                                          54 VDD and 48 VSS at 17 x 12 places
+                                               25 um apart from (8.44, 11.00) um;
+                                               648 and 576 feed points
+static drop, tile / cluster                    0.42% / 0.96% of the 0.5% / 1.5%
+workload power (estimate)                      162.0 mW
+leakage at TT after recovery (estimate)        2.706 mW, tiles and SRAMs included
+=============================================  ==========================================
+
+Worst slack of each port group in the hand-off check, with the chip's
+registers at the worse end of the cluster's insertion:
+
+==================  =========  =============  ============
+group               direction  setup at SS    hold at FF
+==================  =========  =============  ============
+link                input      +11.5 ps       +17.9 ps
+link                output     +132.7 ps      +117.5 ps
+halo in             input      +202.1 ps      +30.8 ps
+halo in             output     +87.8 ps       +167.7 ps
+halo out            input      +60.7 ps       +45.1 ps
+halo out            output     +67.1 ps       +81.9 ps
+reduction sum       input      +100.0 ps      +66.0 ps
+reduction sum       output     +67.7 ps       +74.5 ps
+reduction scalar    input      +129.4 ps      +39.5 ps
+reduction scalar    output     +174.8 ps      +90.2 ps
+register port       input      +2,776.1 ps    +24.1 ps
+register port       output     +2,542.9 ps    +53.2 ps
+scan on clk         input      +50.5 ps       +43.9 ps
+scan on clk         output     +54.4 ps       +164.5 ps
+scan on cfg_clk     input      +2,797.8 ps    +25.5 ps
+scan on cfg_clk     output     +2,794.7 ps    +55.0 ps
+core reset          input      +734.1 ps      no check
+configuration       input      +1,083.6 ps    no check
+reset
+==================  =========  =============  ============
