@@ -239,7 +239,10 @@ Hand-off check
 
 ``make handoff-check`` checks the sums of the hand-off, and that every
 listed file is there and that the delivered constraints neither read
-nor name a file. It then reads the cluster's LEF and Liberty view into
+nor name a file. Each mode's constraints are read in an OpenSTA session
+that holds only the kit's cells and SRAM view, the tile's timing view
+and the cluster's netlist; they must read without a message, and in
+func mode leave no path untimed. The check then reads the cluster's LEF and Liberty view into
 an empty OpenROAD session with the kit alone (technology LEF, cell LEF
 and Liberty at the corner), links the cluster as the one instance of a
 wrapper (``scripts/handoff_slot.v``) whose ports are those of the
@@ -253,8 +256,9 @@ does not read, an unlinked pin, a pin without an arc or a negative
 slack. ``make handoff-check-fault`` runs it on broken copies of the
 hand-off (``tests/cases/handoff_check/break.py``): a Liberty view
 without one pin, a missing view, a Liberty view cut off halfway, one
-output 1 ns late and constraints that source a file. Each must fail
-with its own message. Neither target runs in CI, which does not route.
+output 1 ns late, constraints that source a file and constraints
+without the input delays of link_data. Each must fail with its own
+message. Neither target runs in CI, which does not route.
 
 Figures
 -------

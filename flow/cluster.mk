@@ -228,6 +228,7 @@ handoff: $(CLUSTER_HANDOFF_VIEWS) $(CLUSTER_GDS) $(TILE_VIEWS)/$(TILE).lef \
 # the cluster's abstract and timing view linked as the one instance of a wrapper with the kit alone, and
 # its port budgets timed against the timing view, setup at SS and hold at FF.
 HANDOFF_CHECK = $(PIN) openroad -no_init -exit scripts/handoff_check.tcl
+HANDOFF_CONSTRAINTS = $(PIN) sta -no_splash -exit scripts/handoff_constraints.tcl
 HANDOFF_CHECK_DIR = $(CHECKS_DIR)/handoff
 handoff_check = HANDOFF_WRAPPER=scripts/handoff_slot.v
 .PHONY: handoff-check handoff-check-fault
@@ -235,6 +236,11 @@ handoff_check = HANDOFF_WRAPPER=scripts/handoff_slot.v
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	cd $(HANDOFF_DIR) && sha256sum --quiet -c SHA256SUMS
+	for mode in func shift; do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) MODE=$$mode $(HANDOFF_CONSTRAINTS) > $(HANDOFF_CHECK_DIR)/constraints_$$mode.log 2>&1 \
+	        || { grep -E "^(FAIL|Error)" $(HANDOFF_CHECK_DIR)/constraints_$$mode.log; exit 1; }; \
+	    grep "^handoff_constraints" $(HANDOFF_CHECK_DIR)/constraints_$$mode.log; \
+	done
 	for corner in SS FF; do \
 	    $(handoff_check) HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$$corner $(HANDOFF_CHECK) > $(HANDOFF_CHECK_DIR)/$$corner.log 2>&1 \
 	        || { grep -E "^(FAIL|Error|handoff_check)" $(HANDOFF_CHECK_DIR)/$$corner.log; exit 1; }; \
@@ -242,7 +248,7 @@ handoff-check:
 	done
 
 # a timing view without one pin, a missing view, a timing view cut off halfway, one whose output is 1 ns
-# late and constraints that source a file must each fail the check
+# late, constraints that source a file and constraints without some input delays must each fail the check
 handoff-check-fault:
 	@rm -rf $(HANDOFF_CHECK_DIR)/faults && mkdir -p $(HANDOFF_CHECK_DIR)/faults
 	for case in pin:"FAIL cannot read hisq_cluster_ss.lib: .* pin red_sum_valid" missing:"FAIL missing view hisq_cluster/hisq_cluster_ff.lib" \
@@ -254,3 +260,6 @@ handoff-check-fault:
 	        > $(HANDOFF_CHECK_DIR)/faults/$$name.log 2>&1 || exit 1; \
 	    grep -E "$${case#*:}" $(HANDOFF_CHECK_DIR)/faults/$$name.log || exit 1; \
 	done
+	python3 tests/cases/handoff_check/break.py undelayed $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/faults/undelayed
+	! HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/faults/undelayed MODE=func $(HANDOFF_CONSTRAINTS) > $(HANDOFF_CHECK_DIR)/faults/undelayed.log 2>&1
+	grep -E "FAIL hisq_cluster_func.sdc leaves paths untimed: .*input ports missing set_input_delay" $(HANDOFF_CHECK_DIR)/faults/undelayed.log

@@ -30,6 +30,7 @@ def later(match):
 # truncated: the SS timing view cut off halfway
 # slow: every arc of one output pin in the SS timing view 1 ns longer
 # source: the func constraints read a file of the sign-off's installation
+# undelayed: the func constraints without the input delays of link_data
 def main():
     fault, source, target = sys.argv[1:4]
     source, target = pathlib.Path(source).resolve(), pathlib.Path(target)
@@ -56,6 +57,13 @@ def main():
         constraints.unlink()
         constraints.write_text("source /opt/signoff/sdc.tcl\n" + lines)
         print(f"break: {constraints.name} sources a file")
+    elif fault == "undelayed":
+        constraints = target / "hisq_cluster/hisq_cluster_func.sdc"
+        lines = constraints.read_text().splitlines(keepends=True)
+        constraints.unlink()
+        kept = [line for line in lines if not (line.startswith("set_input_delay") and "link_data[" in line)]
+        constraints.write_text("".join(kept))
+        print(f"break: {len(lines) - len(kept)} input delays of link_data taken out of {constraints.name}")
     elif fault == "missing":
         (target / "hisq_cluster/hisq_cluster_ff.lib").unlink()
         print("break: hisq_cluster/hisq_cluster_ff.lib taken out")
