@@ -2,10 +2,12 @@ HISQ cluster Vt mix and leakage
 ===============================
 
 Both levels of the cluster are built from the three threshold flavors of
-the ASAP7 standard cells: RVT, LVT and SLVT. Synthesis maps flops and
-the clock tree to RVT, logic to LVT, and SLVT only where slack needs it.
-After routing and the ECO, leakage recovery swaps LVT and SLVT cells to
-their RVT twins, with the most slack first, and keeps a swap only while
+the ASAP7 standard cells: RVT, LVT and SLVT. Synthesis takes flops and
+clock gates in RVT and prices SLVT by its leakage, so that it is used on
+late paths only, and the clock tree is built of RVT buffers. After
+routing and the ECO, leakage recovery swaps LVT and SLVT cells to
+their RVT twins (in the tile, an SLVT cell to LVT where RVT fails), with
+the most slack first, and keeps a swap only while
 setup at SS and hold at FF stay above the stage's floors. A swap changes
 the implant alone, so it keeps every wire. The target at each level is
 SLVT at most 28% and RVT at least 30% of the placed standard cells, with
