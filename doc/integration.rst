@@ -242,7 +242,10 @@ listed file is there and that the delivered constraints neither read
 nor name a file. Each mode's constraints are read in an OpenSTA session
 that holds only the kit's cells and SRAM view, the tile's timing view
 and the cluster's netlist; they must read without a message, and in
-func mode leave no path untimed. The check then reads the cluster's LEF and Liberty view into
+func mode leave no path untimed. Shift mode is only read: with scan_en
+held at 1, such a session finds endpoints without a clock, the flops
+behind clock gates among them (see *Figures*), and with scan_en at 0 it
+finds none. The check then reads the cluster's LEF and Liberty view into
 an empty OpenROAD session with the kit alone (technology LEF, cell LEF
 and Liberty at the corner), links the cluster as the one instance of a
 wrapper (``scripts/handoff_slot.v``) whose ports are those of the
@@ -308,6 +311,8 @@ bumps                                          54 VDD and 48 VSS at 17 x 12 plac
 static drop, tile / cluster                    0.42% / 0.96% of the 0.5% / 1.5%
 workload power (estimate)                      162.0 mW
 leakage at TT after recovery (estimate)        2.706 mW, tiles and SRAMs included
+endpoints without a clock in shift mode        22,713 (OpenSTA session of the hand-off
+                                               check, delivered shift constraints)
 =============================================  ==========================================
 
 Worst slack of each port group in the hand-off check, with the chip's
