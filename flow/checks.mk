@@ -19,7 +19,7 @@ define scan-shift
 	cat $(4).log
 endef
 
-.PHONY: bench-monitors bench-monitors-fault tile-vt-mix tile-vt-mix-fault tile-scan-shift tile-scan-shift-fault cluster-vt-mix cluster-scan-shift
+.PHONY: bench-monitors bench-monitors-fault bench-mutant-monitors-fault tile-vt-mix tile-vt-mix-fault tile-scan-shift tile-scan-shift-fault cluster-vt-mix cluster-scan-shift
 
 # tile, whose DEF and netlist come with the checkpoint of their stage; a database
 # before leakage recovery is reported without judging the limits
@@ -113,12 +113,14 @@ endef
 MONITOR_DIR ?= $(SIM_DIR)/monitors
 BENCH_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/hisq_cluster.json)
 
+MONITOR_COUNTS := outer_latency tile_reset renormalizer square_queue hop_pass
+
 # $(call monitor-run,NAME,BINDS,LOG)
 define monitor-run
 	$(BENCH_SIM) -f $(SIM_DIR)/files.f $(shell cat tb/monitors.f | grep -v binds) $(2) +test=$(1) +period_ns=1.176 > $(3) 2>&1 \
 	    || { tail -n 20 $(3); echo "monitors: $(1) failed in the simulator"; exit 1; }
 	grep -qx "BENCH PASS" $(3) && ! grep -q "BENCH FAIL" $(3) || { tail -n 20 $(3); echo "monitors: $(1) did not pass"; exit 1; }
-	grep -q "^monitor outer_latency: " $(3) || { echo "monitors: $(1) printed no outer_latency count"; exit 1; }
+	$(foreach monitor,$(MONITOR_COUNTS),grep -q "^monitor $(monitor): " $(3) || { echo "monitors: $(1) printed no $(monitor) count"; exit 1; }$(newline))
 endef
 
 bench-monitors: $(SIM_DIR)/files.f tb/monitors.f
@@ -154,3 +156,24 @@ size-fault: $(TILE_DIR)/synth/$(TILE).v
 	grep -E "^FAIL size: $(TILE) has [0-9,]+ standard cells against the ceiling of 16,000" $(CHECKS_DIR)/size_fault.log
 	! $(SIZE_CHECK) --name $(TILE) --netlist $(CHECKS_DIR)/absent.v --limits signoff/$(TILE).limits.toml > $(CHECKS_DIR)/size_absent.log
 	grep -F "FAIL size: $(TILE): cannot read its inputs" $(CHECKS_DIR)/size_absent.log
+
+# one value forced inside the design for a cycle, which its mutant monitor must report; each fault with the
+# words of its report, a dot for each space
+MUTANT_FAULTS := square_queue/square.queue.holds tile_sum/hop.sum vector_sum/vector.sum tile_flush/after.its.last.beat \
+	tile_short_reset/reset.of.one.cycle tile_first_beat/does.not.start.a.site idle_request/requests.offered \
+	idle_pending/pending.in.the.gather idle_beat/array.beat
+MUTANT_FAULT_FILES := $(shell cat tb/monitors.f | grep -v binds) tests/cases/mutant_monitor_faults/faults.sv \
+	tests/cases/mutant_monitor_faults/binds.sv
+
+bench-monitors-fault: bench-mutant-monitors-fault
+
+# $(call mutant-fault-run,FAULT,WORDS,LOG)
+define mutant-fault-run
+	! $(BENCH_SIM) -f $(SIM_DIR)/files.f $(MUTANT_FAULT_FILES) +test=workload +period_ns=1.176 +mutant_fault=$(1) > $(3) 2>&1
+	grep -m 1 "mutant monitor: .*$(2)" $(3)
+endef
+
+# the logs stand apart from those of bench-monitors, whose summary reads every log of its folder
+bench-mutant-monitors-fault: $(SIM_DIR)/files.f tb/monitors.f
+	@mkdir -p $(MONITOR_DIR)/mutant_faults
+	$(foreach fault,$(MUTANT_FAULTS),$(call mutant-fault-run,$(firstword $(subst /, ,$(fault))),$(lastword $(subst /, ,$(fault))),$(MONITOR_DIR)/mutant_faults/$(firstword $(subst /, ,$(fault))).log)$(newline))
