@@ -399,6 +399,11 @@ run                             case                checks                      
                                                     and STATUS bit for bit
 ==============================  ==================  ====================================================  ==========
 
+The sign-off allows a bench twelve runs, and no run was added for the
+survivors of its mutant check, since none of them can be reached from
+the ports (*Mutants*). Each of the twelve runs is also made with the
+internal monitors bound (*Internal monitors*).
+
 A run in Verilator is built and started with::
 
     verilator --binary --timing -j 4 -Wno-fatal --top-module hisq_cluster_tb \
@@ -435,11 +440,48 @@ worst of each run. The target prints
 ``make bench-monitors-fault`` binds the monitor with a limit of 15, and
 the workload run must then fail.
 
+The mutant monitors (``tb/hisq_mutant_monitors.sv``, with one
+``tb/hisq_tile_monitor.sv`` for each tile) watch the conditions without
+which the surviving mutants of the sign-off's draw change nothing at the
+ports (see *Mutants*). Each prints one count line:
+
+================  ==============================================  ================================
+line              the run fails when                              over the twelve runs
+================  ==============================================  ================================
+``tile_reset``    a tile's reset ends less than 8 cycles after    280 tile resets, the shortest
+                  beat_valid was last high at its pins, a tile    32 cycles (core_reset), each
+                  reset of one cycle begins with a sum in the     ending at least 32 cycles after
+                  renormalizer's search stage, or the first beat  the last beat; none begun with a
+                  after a reset does not start a site             sum in the search stage
+``renormalizer``  a hop sum or a vector sum has its leading bit   26,063 hop sums, highest bit 35
+                  above bit 36                                    (normalizer_corners); 36,864
+                                                                  vector sums, highest bit 30
+``square_queue``  the square queue of the update pass holds two   12,288 words queued, never more
+                  words                                           than one
+``hop_pass``      outside a hop pass, the array's beat count is   231,160 cycles outside a hop
+                  not at the length of its pass, or a neighbor    pass
+                  request is offered to the gather or pending in
+                  it
+================  ==============================================  ================================
+
+``make bench-monitors-fault`` also runs the workload nine times with one
+value forced inside the design for one cycle
+(``tests/cases/mutant_monitor_faults``: two words in the square queue, a
+hop sum and a vector sum with a leading bit of 37 or 38, a beat at the
+pins of tile 0 three cycles before its reset ends, a tile reset of one
+cycle with a sum in the search stage, a first beat that does not start a
+site, and a request, a pending entry or a beat count outside a hop
+pass), and each run must fail with the report of the monitor that
+watches that value.
+
 Mutants
 ~~~~~~~
 
 The mutant check of the sign-off, with its default draw, gives these
-results with the twelve runs:
+results with the twelve runs at commit 19878cb
+(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``,
+the cluster with ``-j 4``). The same runs reach 99.3% of the lines and
+98.8% of the branches at the cluster and all of both at the tile.
 
 ================  ===============  ===============  =======================
 level             all mutants      control mutants  survivors
@@ -448,31 +490,36 @@ level             all mutants      control mutants  survivors
 ``hisq_tile``     30 of 30 caught  19 of 20 caught  92
 ================  ===============  ===============  =======================
 
-It leaves the survivors below at the cluster and, with the same
-testbench, at the tile. Each of them changes nothing that the ports show
-under the specification, for the reason given. Mutant 8 survived until
-the feeder rule was replayed.
+The survivors below stand at the cluster and, with the same testbench,
+at the tile. No input that the specification allows reaches the
+condition that each of them needs before it changes a port, for the
+reason given, and a mutant monitor (*Internal monitors*) fails any run
+in which that condition arises. None arose in the twelve runs, so every
+survivor stays listed. Mutant 8 survived until the feeder rule was
+replayed.
 
-======  ====================================================  ==============================
-number  mutant                                                result
-======  ====================================================  ==============================
-8       ``hisq_gather``: ``tile_hot[2][2]`` stuck at 1 in     caught by the feeder rule in
-        the same-tile test of window entry 4 against entry 2  the runs workload, light_mass,
-                                                              point_source, extremes,
-                                                              wide_exponents,
-                                                              normalizer_corners, core_reset,
-                                                              cfg_reset and tag_error
-2       ``hisq_vector_square_queue``: the term                survives, never reached
+======  ===================================================  ====================  ============================
+number  mutant                                               monitor               result
+======  ===================================================  ====================  ============================
+8       ``hisq_gather``: ``tile_hot[2][2]`` stuck at 1 in    --                    caught by the feeder rule in
+        the same-tile test of window entry 4 against                               the runs workload,
+        entry 2                                                                    light_mass, point_source,
+                                                                                   extremes, wide_exponents,
+                                                                                   normalizer_corners,
+                                                                                   core_reset, cfg_reset and
+                                                                                   tag_error
+2       ``hisq_vector_square_queue``: the term               ``square_queue``      survives, never reached
         ``count == 2`` of ``next_load`` stuck at 0
-4       normalizer of tile 1: bit 22 of component 3 inverted  survives, never reached
-        in ``sticky_next``
-25      ``tile_rst[0]`` stuck at 0                            survives, no effect after a
-                                                              reset of the specified length
-100     ``hisq_sequencer``: ``hop_pass`` stuck at 1           survives, no effect outside a
-                                                              hop pass
-92      normalizer of the tile: reset of ``word_valid``       survives, no effect after a
-(tile)  lost                                                  reset of two cycles or more
-======  ====================================================  ==============================
+4       normalizer of tile 1: bit 22 of component 3          ``renormalizer``      survives, never reached
+        inverted in ``sticky_next``
+25      ``tile_rst[0]`` stuck at 0                           ``tile_reset``        survives, no effect after a
+                                                                                   reset of the specified
+                                                                                   length
+100     ``hisq_sequencer``: ``hop_pass`` stuck at 1          ``hop_pass``          survives, no effect outside
+                                                                                   a hop pass
+92      normalizer of the tile: reset of ``word_valid``      ``tile_reset``        survives, no effect after a
+(tile)  lost                                                                       reset of two cycles or more
+======  ===================================================  ====================  ============================
 
 Mutant 8 stops the gather at the fifth pending request when it belongs
 to tile 2 and no earlier one does. The gather then takes some halo_in
@@ -483,32 +530,53 @@ sees it.
 
 Mutant 2 alters the square queue only in a cycle in which the queue
 holds two r' words, finishes one and receives another. The update pass
-reads one site every six cycles and never stalls, and the queue issues
-the six squares of a word in the two cycles of each site's slot that the
-update products leave free on its lanes. The queue therefore never holds
-more than one word, and nothing at the ports changes the pace of an
-update pass.
+reads one site in the first cycle of every slot of six cycles and never
+stalls: its operands come from the SRAMs alone, and it starts only
+after halo_out has sent the last word of the outer pass and alpha has
+been taken. Link words of the next iteration that arrive during the pass
+only fill the skid buffer, and r' . r' is offered after the pass. The
+queue receives one r' word a slot and issues its six squares in the two
+cycles of the slot that the update products leave free on the three
+lanes, so it never holds a second word. Gaps on link_valid and
+halo_in_valid, and halo_out_ready or red_sum_ready held low, only move
+the start of the pass. The ``square_queue`` monitor fails a run in which the queue
+holds two words. It saw 12,288 words queued and never more than one.
 
 Mutant 4 changes the sticky bit of one component only when the leading
 bit of the hop sum is bit 38, the only case in which the sticky mask
 takes bit 22. A hop sum is at most 51 terms of magnitude 2^31 or less,
 which is below 2^37 (*HISQ normal-operator cluster*, Hop arithmetic), so
-that bit of the mask is never set.
+its leading bit is at most 36 and that bit of the mask is never set. The
+``renormalizer`` monitor fails a run with a hop sum or a vector sum
+whose leading bit is above 36. The highest was bit 35, in
+normalizer_corners, whose corner search reaches the bound of the link
+seeds that it tries.
 
-Mutant 25 leaves tile 0 without a reset, which would clear the valid
-flags of its pipeline and its running exponent. The top holds the tile's
-beat_valid low from the first cycle of a core reset, which lasts at
-least 31 clk cycles past the synchronizer, so the eight valid flags of
-the tile are low long before the reset ends, as they would be with the
-reset. The running exponent is loaded at the first beat of every site
-before it is used, and a result that leaves the tile during the reset is
-dropped by the top, which is in reset itself.
+Mutant 25 leaves tile 0 without a reset, which clears the eight valid
+flags of its pipeline and its running exponent. The top registers
+beat_valid with the same reset that it passes to the tiles, so beat_valid
+is low from the first cycle of a tile's reset, and the reset lasts as
+long as the core reset, at least 32 clk cycles (*HISQ normal-operator
+cluster*, Resets). The valid flags have therefore emptied long before the
+reset ends, as they would with the reset. The running exponent is loaded at the first
+beat of every site, and the first beat after a reset starts a site. A
+result that leaves the tile during the reset is dropped by the top,
+which is in reset itself. The ``tile_reset`` monitor fails a run in
+which a tile's reset ends less than 8 cycles after its last beat, or the
+first beat after it does not start a site. The core_reset run holds
+rst_n low for exactly 32 cycles in a load, in a solve and in each cycle
+of a STATUS read and of a RESUME, and every tile reset of the twelve
+runs ended at least 32 cycles after the tile's last beat.
 
 Mutant 92 leaves word_valid of the tile's normalizer without its reset,
 so that it follows search_valid in every cycle. search_valid is reset,
 so word_valid is low from the second cycle of a reset on, as it is with
-the reset. Its value in the first cycle reaches only result_valid, which
-the same reset holds low. The tile's reset lasts at least 31 cycles.
+the reset. Its value in the first cycle reaches result_valid, which the
+same reset holds low in the second cycle, and the result register,
+which the top reads only under result_valid. Only a tile reset of one
+cycle that begins with a sum in the search stage would show it, and a
+tile reset lasts as long as the core reset. The ``tile_reset`` monitor
+fails such a reset. The shortest tile reset of the runs was 32 cycles.
 
 Mutant 100 keeps the gather, its request list and the array's beat
 enable on outside the hop passes. halo_out no longer depends on
@@ -516,10 +584,13 @@ enable on outside the hop passes. halo_out no longer depends on
 Outside a hop pass the units that remain have no work: after a reset and
 after each pass the beat count equals the pass length, so the array does
 not advance, the request list has given out every request of the pass,
-and the gather has served them all. The mutant was also simulated with
-the port events of the runs workload, stalls, core_reset, cfg_reset,
-tag_error, registers and halo_ahead recorded, and every event fell in
-the same cycle as without it.
+and the gather has served them all. A load, a store, a command after a
+core reset and the start of the next pass change none of this, since
+the next pass sets its length and its request list in the cycle before
+``hop_pass`` rises. The ``hop_pass`` monitor fails a run in which,
+outside a hop pass, the beat count is not at the pass length or a
+request is offered to the gather or pending in it. It watched 231,160
+such cycles.
 
 Before the design went on sending after the array's last beat, mutant
 100 sent some of the words that the design itself dropped when halo_out
