@@ -133,11 +133,13 @@ bench-monitors: $(SIM_DIR)/files.f tb/monitors.f
 	    | tee $(MONITOR_DIR)/summary.txt
 
 # a latency limit below the design's must fail the run
+# its log stays out of the folder whose logs give the figure
 bench-monitors-fault: $(SIM_DIR)/files.f tb/monitors.f
-	@mkdir -p $(MONITOR_DIR)
+	@mkdir -p $(MONITOR_DIR)/latency_fault
 	! $(BENCH_SIM) -f $(SIM_DIR)/files.f $(shell cat tb/monitors.f | grep -v binds) tests/cases/outer_latency_fault/binds.sv \
-	    +test=workload +period_ns=1.176 > $(MONITOR_DIR)/fault_latency.log 2>&1
-	grep -E "outer pass: p.q offered on red_sum [0-9]+ cycles after the last tile beat, limit 15" $(MONITOR_DIR)/fault_latency.log
+	    +test=workload +period_ns=1.176 > $(MONITOR_DIR)/latency_fault/workload.log 2>&1
+	grep -E "outer pass: p.q offered on red_sum [0-9]+ cycles after the last tile beat, limit 15" \
+	    $(MONITOR_DIR)/latency_fault/workload.log
 
 # synthesized standard cells of each level against the specification's ceiling
 SIZE_CHECK = python3 scripts/check_size.py
