@@ -139,3 +139,23 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um, 66.1%
      - 0673f78, ``make signoff SIGNOFF_FLAGS=--record``
+   * - `release_bars_1 <release_bars_1.rst>`_
+     - both
+     - sign-off at the release bars with the new limits, on the layouts of release_3: SIGNOFF PASS
+     - +22.5 ps
+     - 0
+     - +8.4 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, goal 123,814 um2 met
+     - d8e9919 limits on the 0673f78 layouts, ``signoff run signoff/NAME.toml --release``
+   * - `monitors_1 <monitors_1.rst>`_
+     - both
+     - RTL, internal monitors in all twelve runs: outer pass at most 16 cycles, no survivor's condition reached
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 35c7063, ``make bench-monitors bench-monitors-fault``
