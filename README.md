@@ -7,11 +7,12 @@ lattice of 2,048 sites. It is eight identical hop tiles (`hisq_tile`)
 under one top (`hisq_cluster`) with 20 SRAMs, built for ASAP7 at
 850 MHz. A chip carries 16 clusters.
 
-![routed cluster: the SRAM band in the north, eight tiles in a 3 x 3 grid](doc/pictures/hisq_cluster_final.png)
+![routed cluster floorplan without wires: the band of 20 SRAMs in the north, the logic strip, eight tiles in a 3 x 3 grid around the free center slot of the feeder and sequencer, the channels between them, and pin groups on the north, south and west edges](doc/pictures/hisq_cluster_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), the integration
-notes in [doc/integration.rst](doc/integration.rst), the verification
+notes in [doc/integration.rst](doc/integration.rst), the Vt-mix and
+leakage report in [doc/vt_leakage.rst](doc/vt_leakage.rst), the verification
 plan in [doc/verification.rst](doc/verification.rst) and the design
 review in [doc/design_review.rst](doc/design_review.rst). Runs that
 decided something are recorded in [runs/](runs/runs.rst); the release
@@ -96,15 +97,18 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 
 | command | result |
 |---|---|
-| `make ci` | model tests, the bench with coverage and mutants at both levels, four-state and random-start runs, both levels through placement with their checks, early sign-off, equivalence |
-| `make signoff` | both levels from RTL to GDS, the whole sign-off of each (tile first), the release checks and the hand-off |
-| `make handoff` | `build/handoff/`: cluster GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode, the tile's views, the Vt-mix reports and SHA256SUMS |
-| `make tile-signoff`, `make cluster-signoff` | one level to GDS and its whole sign-off |
+| `make ci` | model tests, the bench with coverage and mutants at both levels, four-state and random-start runs, the internal monitors and their fault runs, both levels through placement with their checks and size checks, early sign-off, equivalence |
+| `make signoff` | both levels from RTL to GDS, the whole sign-off of each at the release bars (tile first), the release checks and the hand-off |
+| `make handoff` | `build/handoff/`: cluster GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC by mode, the tile's views, the Vt-mix reports and SHA256SUMS |
+| `make handoff-check`, `make handoff-check-fault` | the hand-off read as chip integration reads it, with the kit alone, and the cluster's Liberty timed against its port budgets; the fault run must fail on each bad view |
+| `make tile-signoff`, `make cluster-signoff` | one level to GDS and its whole sign-off (`SIGNOFF_FLAGS=` runs it without the release bars) |
 | `make tile-place`, `make cluster-place` | a level from RTL to detailed placement |
+| `make tile-size`, `make cluster-size` | a level's synthesized standard cells against the specification's ceiling |
 | `make cluster-flat-timing` | timing across both levels at SS and FF, both modes |
 | `make tile-scan-shift`, `make cluster-scan-shift` | a shift through every scan chain of a netlist |
 | `make cluster-vt-mix` | Vt mix and leakage at TT of both levels, of the placed databases unless others are named, as `make signoff` does |
 | `make bench-four-state`, `make bench-random-start` | the testbench in the simulator |
+| `make bench-monitors`, `make bench-monitors-fault` | the twelve runs with the internal monitors bound in: outer-pass latency and the surviving mutants' conditions |
 | `python3 model/gen_cases.py` | the test cases under `tests/cases/`, from the model |
 
 ## Open items
