@@ -38,17 +38,25 @@ foreach inst [$block getInsts] {
         dict set tree $member [[lindex $nets end] getName]
     }
 }
-set target [dict create]
-foreach clock [lsort -unique [dict values $tree]] {
-    set times [lmap pin [all_registers -clock_pins -clock $clock] { rise_arrival $pin $clock $corner }]
-    dict set target $clock [mean [lsearch -all -inline -not $times ""]]
+
+# mean arrival at the registers of each clock, as the clock report counts them
+proc register_mean {clock} {
+    global sram_master tile_master corner
+    set times {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master in [list $sram_master $tile_master] || [string match ICG* $master]} continue
+        lappend times [rise_arrival $pin $clock $corner]
+    }
+    mean [lsearch -all -inline -not $times ""]
 }
 
-# Each SRAM pair is clocked by a branch of two buffers, one at the mouth of its channel and one beside
-# its clock pins at the head, since the pins load 25 fF each, too much to drive along the channel. The
-# branch hangs on the tree net whose arrival, with the branch's delay as measured, brings the pins
-# nearest the mean arrival at the registers; the nets whose guessed delay comes nearest are tried.
+# Each SRAM pair is clocked by a branch of two buffers, the mouth, which takes the clock off the tree
+# and drives it to the channel, and one beside its clock pins at the head, since the pins load 25 fF
+# each, too much to drive along the channel.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign [lindex $sram_branch_buffers 0] mouth_master head_master
+set branches {}
 set index 0
 foreach pair $sram_pairs {
     set pins {}
@@ -63,8 +71,8 @@ foreach pair $sram_pairs {
         set mouth_y [[[$block findInst $inst] getBBox] yMin]
     }
     set sram_pin [get_pins [[[lindex $pins 0] getInst] getName]/$sram_clock_pin]
-    set head [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "clock_sram_head_$index"]
-    set mouth [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "clock_sram_mouth_$index"]
+    set head [odb::dbInst_create $block [[ord::get_db] findMaster $head_master] "clock_sram_head_$index"]
+    set mouth [odb::dbInst_create $block [[ord::get_db] findMaster $mouth_master] "clock_sram_mouth_$index"]
     set branch [odb::dbNet_create $block "clock_sram_$index"]
     set trunk [odb::dbNet_create $block "clock_sram_trunk_$index"]
     foreach net [list $branch $trunk] {
@@ -77,14 +85,40 @@ foreach pair $sram_pairs {
         $pin connect $branch
     }
     $head setLocation [expr {int($head_x)}] [expr {int($head_y - 3 * $row_height)}]
-    $mouth setLocation [expr {int($head_x)}] [expr {int($mouth_y - 2 * $row_height)}]
     foreach buffer [list $head $mouth] {
         $buffer setPlacementStatus PLACED
     }
+    dict set branches $pair [list $mouth $head $sram_pin $clock $head_x $mouth_y]
+    incr index
+}
 
-    # tree nets near the mouth by their arrival, the nearest to the target tried first
-    set want [dict get $target $clock]
-    set candidates {}
+proc feed_mouth {mouth net} {
+    set input [$mouth findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    $mouth setLocation {*}[[net_driver $net] getLocation]
+}
+
+proc size_branch {mouth head masters} {
+    lassign $masters mouth_master head_master
+    $mouth swapMaster [[ord::get_db] findMaster $mouth_master]
+    $head swapMaster [[ord::get_db] findMaster $head_master]
+    estimate_parasitics -placement
+}
+
+# The tree's levels lie about 50 ps apart, so the tree net alone cannot bring a pair onto its aim: the
+# net sets the step and the branch's buffers the rest. The mouth stands beside the driver of its net,
+# so that the tree sees one buffer's input and no long wire, and drives the wire to the channel and
+# along it. The branch's delay, from the mouth's input to the pins, is measured with its fastest and
+# its slowest buffers on the nearest net. The nets whose arrival, with the wire to the channel, leaves
+# a delay within that range are tried first, those that leave the least first, each with the buffers
+# from the fastest on.
+proc hang_branch {pair aim} {
+    global tree corner branches sram_branch_buffers sram_feed_reach sram_feed_delay sram_feed_trials sram_clock_tolerance
+    lassign [dict get $branches $pair] mouth head sram_pin clock head_x mouth_y
+    set reach {}
     dict for {net root} $tree {
         if {$root ne $clock} continue
         set driver [net_driver $net]
@@ -93,34 +127,61 @@ foreach pair $sram_pairs {
         if {$distance > $sram_feed_reach} continue
         set time [rise_arrival [get_pins [$driver getName]/Y] $clock $corner]
         if {$time ne ""} {
-            set guess [expr {$time + $sram_branch_delay + $sram_feed_delay * $distance}]
-            lappend candidates [list $net [expr {abs($guess - $want)}]]
+            lappend reach [list $net $distance $time]
         }
     }
-    set best ""
-    foreach pick [lrange [lsort -real -index 1 $candidates] 0 [expr {$sram_feed_trials - 1}]] {
-        set net [lindex $pick 0]
-        set input [$mouth findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
-        estimate_parasitics -placement
-        set arrival [rise_arrival $sram_pin $clock $corner]
-        if {$best eq "" || abs($arrival - $want) < abs([lindex $best 1] - $want)} {
-            set best [list $net $arrival]
-        }
-        if {abs($arrival - $want) < $sram_clock_tolerance} break
-    }
-    if {$best eq ""} {
+    if {![llength $reach]} {
         error "cts: no tree net of $clock within $sram_feed_reach um of the channel of SRAMs $pair"
     }
-    lassign $best net arrival
-    set input [$mouth findITerm A]
-    $input disconnect
-    $input connect $net
-    puts [format "cts: SRAMs %s from %s, %.1f ps against the registers' %.1f ps" $pair [$net getName] $arrival $want]
-    incr index
+    lassign [lindex [lsort -real -index 1 $reach] 0] nearest nearest_distance
+    feed_mouth $mouth $nearest
+    set delays {}
+    foreach masters [list [lindex $sram_branch_buffers 0] [lindex $sram_branch_buffers end]] {
+        size_branch $mouth $head $masters
+        lappend delays [expr {[rise_arrival $sram_pin $clock $corner] - [rise_arrival [get_pins [$mouth getName]/A] $clock $corner]}]
+    }
+    lassign $delays fastest slowest
+    set candidates [lmap feed $reach {
+        lassign $feed net distance time
+        set added [expr {$aim - $time - $sram_feed_delay * ($distance - $nearest_distance) - $fastest}]
+        list $net [expr {max(-$added, $added - ($slowest - $fastest), 0.0)}] $added
+    }]
+    set best ""
+    foreach pick [lrange [lsort -real -index 1 [lsort -real -index 2 $candidates]] 0 [expr {$sram_feed_trials - 1}]] {
+        set net [lindex $pick 0]
+        feed_mouth $mouth $net
+        foreach masters $sram_branch_buffers {
+            size_branch $mouth $head $masters
+            set arrival [rise_arrival $sram_pin $clock $corner]
+            if {$best eq "" || abs($arrival - $aim) < abs([lindex $best 2] - $aim)} {
+                set best [list $net $masters $arrival]
+            }
+            if {$arrival > $aim - $sram_clock_tolerance} break
+        }
+        if {abs([lindex $best 2] - $aim) < $sram_clock_tolerance} break
+    }
+    lassign $best net masters arrival
+    feed_mouth $mouth $net
+    size_branch $mouth $head $masters
+    puts [format "cts: SRAMs %s from %s by %s, %.1f ps against an aim of %.1f ps" \
+        $pair [$net getName] [join $masters " and "] $arrival $aim]
+}
+
+dict for {pair branch} $branches {
+    hang_branch $pair [expr {[register_mean [lindex $branch 3]] + $sram_clock_offset}]
+}
+
+# A pair hung later loads the nets of those before it and moves the registers behind them, so every
+# pair is measured again against the new mean and hung again where it has left the tolerance.
+dict for {pair branch} $branches {
+    lassign $branch mouth head sram_pin clock
+    set want [register_mean $clock]
+    set arrival [rise_arrival $sram_pin $clock $corner]
+    if {abs($arrival - $want - $sram_clock_offset) >= $sram_clock_tolerance} {
+        hang_branch $pair [expr {$want + $sram_clock_offset}]
+        set arrival [rise_arrival $sram_pin $clock $corner]
+    }
+    puts [format "cts: SRAMs %s at %+.1f ps against the registers' mean" $pair [expr {$arrival - $want}]]
 }
 
 # Ports whose loads the port buffering left alone, such as the reset pins into their synchronizers,
