@@ -139,3 +139,13 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um, 66.1%
      - 0673f78, ``make signoff SIGNOFF_FLAGS=--record``
+   * - `cluster_sram_clock <cluster_sram_clock.rst>`_
+     - hisq_cluster
+     - GDS, sign-off slack, clocks and electrical: clocks fail on clock slew
+     - +19.0 ps (flow +12.1 ps)
+     - 0
+     - +7.1 ps at FF (flow +8.5 ps)
+     - 0
+     - 0
+     - die 416.88 x 297.00 um
+     - 4e3ee51, ``make CPUS=4-10 THREADS=8 cluster-gds``, ``signoff run signoff/hisq_cluster.toml --only slack,clocks,electrical -j 4 --out build/cts_slack``
