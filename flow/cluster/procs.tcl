@@ -160,3 +160,70 @@ proc report_stage {reports} {
     close $channel
     puts [exec cat $reports/summary.rpt]
 }
+
+# clock nets driven by a buffer whose register or gate pins see more slew than the limit (ps), each
+# with those pins; the SRAM and tile pins are left to their own branches, which set their arrival
+proc slow_clock_leaves {limit} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set slow {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {^(BUF|INV)} [$master getName]]} continue
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew > $limit} {
+                lappend slow $iterm
+            }
+        }
+        if {[llength $slow]} {
+            dict set leaves [$net getName] $slow
+        }
+    }
+    return $leaves
+}
+
+# worst slew at the clock pins of registers and gates, in ps
+proc worst_clock_pin_slew {} {
+    set worst 0.0
+    foreach pins [dict values [slow_clock_leaves 0.0]] {
+        foreach iterm $pins {
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+# A leaf's slow pins move to a copy of its driver, fed from the driver's own input net and placed
+# at their middle: they keep the tree's depth, so their arrival comes earlier rather than later,
+# and the long wire that slowed their edges is gone.
+proc split_clock_leaves {leaves} {
+    set block [ord::get_db_block]
+    set index 0
+    foreach {name pins} $leaves {
+        while {[$block findInst "clock_leaf_split_$index"] ne "NULL" || [$block findNet "clock_leaf_split_$index"] ne "NULL"} {
+            incr index
+        }
+        set driver [net_driver [$block findNet $name]]
+        set copy [odb::dbInst_create $block [$driver getMaster] "clock_leaf_split_$index"]
+        set branch [odb::dbNet_create $block "clock_leaf_split_$index"]
+        $branch setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $branch
+        set x 0.0
+        set y 0.0
+        foreach iterm $pins {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set x [expr {$x + $pin_x / double([llength $pins])}]
+            set y [expr {$y + $pin_y / double([llength $pins])}]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        puts "eco: [llength $pins] pins of $name to [$copy getName] at [format {%.1f %.1f} [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] um"
+    }
+}

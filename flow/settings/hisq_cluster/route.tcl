@@ -25,6 +25,11 @@ foreach flavor {R L SL} {
 set eco_setup_margin 8
 set eco_hold_margin 8
 
+# Clock leaves are split where a register's clock pin sees more slew than this at SS (ps). The
+# sign-off limit is 60 ps at TT, and SS reads 1.15 to 1.2 times TT on these pins, so this keeps about
+# 8 ps of that limit.
+set clock_leaf_slew 62
+
 # leakage recovery keeps this much setup slack at SS, in ps, and never brings hold under the ECO's margin
 set recovery_setup_margin 12
 
