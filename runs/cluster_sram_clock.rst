@@ -158,3 +158,58 @@ remove. A run with the router's extraction rules loaded for the tree
 stage's estimates (not committed) left the same spread after routing,
 -28.1 to +6.1 ps at SS with no offset. Balancing the branches again on
 extracted wires, by their buffers after routing, would remove it.
+
+Clock slew at the link buffer
+-----------------------------
+
+The six pins over the sign-off's slew limit hang on a leaf whose BUFx12
+stands at x = 342.7 um, while seven of its 14 registers were placed at
+294 to 313 um by the repairs after the tree. The extracted wire to them
+alone makes the slow edges: at TT the driver's output reads 33.0 ps and
+the far registers 61.2 to 64.9 ps. A BUFx16f or a BUFx24 in its place
+brings them only to 60.8 and 59.3 ps, so resizing cannot hold the limit.
+
+The ECO stage (commit 4a33e78) now measures the slew at every register
+and clock gate pin of each clock net driven by a buffer, on extracted
+wires at SS, before its repairs. The pins over ``clock_leaf_slew``
+(62 ps at SS, about 52 ps at TT, since SS reads 1.15 to 1.2 times TT on
+these pins) move to a copy of the net's driver, fed from the driver's own
+input net and placed at their middle. They keep the tree's depth, so their
+arrival does not grow by a buffer's delay. A leaf over the limit makes
+the stage repair, place and route again even where timing needs nothing.
+SRAM and tile pins are left out, because their branches set their
+arrival. The stage logs the worst slew before and after::
+
+    eco: worst clock pin slew 75.7 ps at SS, 1 leaves over 62 ps
+    eco: 8 pins of clknet_leaf_3__018813_ to clock_leaf_split_0 at 307.3 1.6 um
+    eco: worst clock pin slew 60.2 ps at SS after repair
+
+The flow ran with ``make CPUS=4-10 THREADS=8 cluster-finish``, from the
+floorplan on, because the change is in the procedures that every stage
+reads. The ECO stage found the same worst slew (75.7 ps at SS) as the
+earlier final database gives. The
+slew was then measured at TT in a session of its own, on the final
+database with the flow's SPEF, the kit's TT views, the SRAM view and the
+tile's TT view, at the clock pins of the registers and clock gates:
+
+===============================  ==============  ==============
+figure                           4e3ee51         4a33e78
+===============================  ==============  ==============
+worst clock pin slew, TT         64.9 ps         49.9 ps
+pins over 60 ps, TT              7               0
+worst SRAM offset, SS            -18.6 ps (x3)   -18.6 ps (x3)
+worst SRAM offset, FF            -12.0 ps (r1)   -12.0 ps (r1)
+registers, SS final              460.3 to 530.6  460.3 to 530.5
+flow setup WNS, SS, final        +12.1 ps        +12.1 ps
+flow hold WNS, FF, final         +8.5 ps         +8.4 ps
+routing rule markers, final      0               0
+===============================  ==============  ==============
+
+The SRAM offsets differ by 0.1 ps at most at both corners. The worst pin
+is now ``g_slot[2].first_slot[94]`` on ``clknet_leaf_3__018801_``, which
+is under the margin and not split.
+
+The sign-off clocks check was not run on this database, so its clock
+slew, clock skew and port skew are open. The latest register at SS is
+not in the split group and moved by 0.1 ps only, so the split may leave
+the skew figures about where they were. The GDS was not streamed again.
