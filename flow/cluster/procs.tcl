@@ -204,12 +204,13 @@ proc split_clock_leaves {leaves} {
     set block [ord::get_db_block]
     set index 0
     foreach {name pins} $leaves {
-        while {[$block findInst "clock_leaf_split_$index"] ne "NULL" || [$block findNet "clock_leaf_split_$index"] ne "NULL"} {
+        # a net may not share its buffer's name, which the written netlist would declare twice
+        while {[$block findInst "clock_leaf_split_$index"] ne "NULL" || [$block findNet "clock_leaf_split_net_$index"] ne "NULL"} {
             incr index
         }
         set driver [net_driver [$block findNet $name]]
         set copy [odb::dbInst_create $block [$driver getMaster] "clock_leaf_split_$index"]
-        set branch [odb::dbNet_create $block "clock_leaf_split_$index"]
+        set branch [odb::dbNet_create $block "clock_leaf_split_net_$index"]
         $branch setSigType CLOCK
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm Y] connect $branch
