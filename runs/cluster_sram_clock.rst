@@ -209,7 +209,22 @@ The SRAM offsets differ by 0.1 ps at most at both corners. The worst pin
 is now ``g_slot[2].first_slot[94]`` on ``clknet_leaf_3__018801_``, which
 is under the margin and not split.
 
-The sign-off clocks check was not run on this database, so its clock
-slew, clock skew and port skew are open. The latest register at SS is
-not in the split group and moved by 0.1 ps only, so the split may leave
-the skew figures about where they were. The GDS was not streamed again.
+The sign-off's slack, clocks and electrical checks were then run on the
+final database of commit d5b1852, which merges this change and is
+byte-identical in its DEF to the one above (``make CPUS=4-10 THREADS=8
+cluster-gds``, then ``signoff run signoff/hisq_cluster.toml --only
+clocks,slack,electrical -j 4``). All three passed:
+
+===============================  ==============  ==============  ==============
+sign-off figure                  0673f78         4e3ee51         d5b1852
+===============================  ==============  ==============  ==============
+clock slew, TT (limit 60 ps)     35.2 ps         63.6 ps, fails  52.2 ps
+clock skew                       55.8 ps         73.1 ps         71.1 ps
+port skew (limit 58.8 ps)        27.3 ps         51.0 ps         49.1 ps
+setup at SS                      +22.5 ps        +19.0 ps        +15.2 ps
+hold at FF                       +8.4 ps         +7.1 ps         +7.3 ps
+===============================  ==============  ==============  ==============
+
+The SRAM change costs margin elsewhere: port skew has 9.7 ps left of its
+limit, against 31.5 before, setup 7.3 ps and hold 1.1 ps. The branch sizes are not
+balanced on extracted wires, so the 20 ps window is met by 1.4 ps only.
