@@ -253,7 +253,10 @@ interface, and requires every pin of the LEF, the Liberty view and the
 instance to match. It applies the port budgets above in func mode, each
 clock defined at the cluster's pin, and takes the chip's registers at
 the earliest or the latest arrival of the cluster's registers, whichever
-is worse for the check. It reports the worst slack of every port group,
+is worse for the check. That is stricter than the specification, whose
+budgets count from the mean arrival (*HISQ cluster interface*, Port
+timing), since the timing view carries only the earliest and the latest.
+It reports the worst slack of every port group,
 setup at SS and hold at FF, and fails on a missing view, a file that
 does not read, an unlinked pin, a pin without an arc or a negative
 slack. ``make handoff-check-fault`` runs it on broken copies of the
@@ -266,10 +269,10 @@ message. Neither target runs in CI, which does not route.
 Figures
 -------
 
-The figures below are from the release run (``make signoff
-SIGNOFF_FLAGS=--record`` at commit 0673f78, RTL of commit b79212d),
-except where a row names another source. The hand-off check rows are
-``make handoff handoff-check`` on that run's databases.
+The figures below are from the release run of release 1.0 (commit
+92c5225, RTL of commit b79212d, recorded in *Release runs*), except
+where a row names another source. The hand-off check rows are ``make
+handoff handoff-check`` on the databases of that run.
 
 Pins of the abstract, in um from the lower left corner:
 
@@ -295,49 +298,56 @@ Measured figures:
 =============================================  ==========================================
 figure                                         value
 =============================================  ==========================================
-clk insertion at the registers, SS / FF        434.6 to 513.5 ps / 244.5 to 292.0 ps
+clk insertion at the registers, SS / FF        438.2 to 530.8 ps / 245.4 to 305.3 ps
                                                (timing views, hand-off check)
-cfg_clk insertion at the registers, SS / FF    149.6 to 167.6 ps / 80.7 to 91.2 ps
+cfg_clk insertion at the registers, SS / FF    149.8 to 167.6 ps / 80.7 to 91.2 ps
                                                (timing views, hand-off check)
-clk latency, SS / FF                           483 / 269 ps (sign-off)
-port register skew                             27.3 ps (sign-off)
+clk latency, SS / FF                           486 / 271 ps (sign-off)
+port register skew                             49.1 ps of 58.8 (sign-off)
 outer pass to ``p . q`` on red_sum             worst 16 cycles of the limit 18
-                                               (``make bench-monitors``, commit 9ac3adc)
+                                               (``make bench-monitors``)
 scan chains                                    16 on clk of 2,129 to 2,132 flops,
                                                1 on cfg_clk of 177 flops
 bumps                                          54 VDD and 48 VSS at 17 x 12 places
                                                25 um apart from (8.44, 11.00) um;
                                                648 and 576 feed points
 static drop, tile / cluster                    0.42% / 0.96% of the 0.5% / 1.5%
-workload power (estimate)                      162.0 mW
-leakage at TT after recovery (estimate)        2.706 mW, tiles and SRAMs included
-endpoints without a clock in shift mode        22,713 (OpenSTA session of the hand-off
-                                               check, delivered shift constraints)
+workload power (estimate)                      162.5 mW
+leakage at TT after recovery (estimate)        2.721 mW, tiles and SRAMs included
+endpoints without a clock in shift mode        22,713 (an OpenSTA session on the
+                                               delivered shift constraints of commit
+                                               0673f78)
 =============================================  ==========================================
 
 Worst slack of each port group in the hand-off check, with the chip's
-registers at the worse end of the cluster's insertion:
+registers at the worse end of the cluster's insertion. The link inputs
+miss at SS by 2.7 ps in this reading, since the SRAM clock branches of
+release 1.0 spread the registers' arrivals to 92.6 ps at SS. Counted
+from the registers' mean, as the specification's budgets are, the
+cluster's own sign-off meets them (port skew 49.1 ps of 58.8), and the
+chip's tree must deliver clk to the cluster's pin early by the mean
+arrival (486 ps at SS), not by the latest one.
 
 ==================  =========  =============  ============
 group               direction  setup at SS    hold at FF
 ==================  =========  =============  ============
-link                input      +11.5 ps       +17.9 ps
-link                output     +132.7 ps      +117.5 ps
-halo in             input      +202.1 ps      +30.8 ps
-halo in             output     +87.8 ps       +167.7 ps
-halo out            input      +60.7 ps       +45.1 ps
-halo out            output     +67.1 ps       +81.9 ps
-reduction sum       input      +100.0 ps      +66.0 ps
-reduction sum       output     +67.7 ps       +74.5 ps
-reduction scalar    input      +129.4 ps      +39.5 ps
-reduction scalar    output     +174.8 ps      +90.2 ps
-register port       input      +2,776.1 ps    +24.1 ps
-register port       output     +2,542.9 ps    +53.2 ps
-scan on clk         input      +50.5 ps       +43.9 ps
-scan on clk         output     +54.4 ps       +164.5 ps
-scan on cfg_clk     input      +2,797.8 ps    +25.5 ps
-scan on cfg_clk     output     +2,794.7 ps    +55.0 ps
-core reset          input      +734.1 ps      no check
+link                input      -2.7 ps        +34.6 ps
+link                output     +180.7 ps      +89.4 ps
+halo in             input      +139.2 ps      +33.9 ps
+halo in             output     +189.2 ps      +114.1 ps
+halo out            input      +50.2 ps       +40.8 ps
+halo out            output     +80.2 ps       +82.4 ps
+reduction sum       input      +146.6 ps      +53.3 ps
+reduction sum       output     +79.2 ps       +53.2 ps
+reduction scalar    input      +110.9 ps      +48.0 ps
+reduction scalar    output     +122.5 ps      +93.8 ps
+register port       input      +2,775.2 ps    +24.0 ps
+register port       output     +2,509.3 ps    +52.9 ps
+scan on clk         input      +73.0 ps       +41.2 ps
+scan on clk         output     +63.9 ps       +133.6 ps
+scan on cfg_clk     input      +2,793.2 ps    +28.1 ps
+scan on cfg_clk     output     +2,793.6 ps    +55.5 ps
+core reset          input      +716.9 ps      no check
 configuration       input      +1,083.6 ps    no check
 reset
 ==================  =========  =============  ============

@@ -555,13 +555,13 @@ and the ceiling of each level is twice its synthesized size. The
 synthesized sizes are every standard cell of each level's synthesis at
 SS with the three threshold flavors, as ``make tile-size cluster-size``
 counts them, from the release run (``make signoff
-SIGNOFF_FLAGS=--record``, commit 0673f78, RTL of commit b79212d). The
-placed and routed rows count the standard cells of each level's DEF after
+SIGNOFF_FLAGS=--record``, commit 0673f78, RTL of commit b79212d), which
+the release run of commit 92c5225 repeats. The placed and routed rows count the standard cells of each level's DEF after
 placement and after routing, taps, fill, decap and macros left out, by
 the Vt-mix script of the release checks (``make cluster-vt-mix`` on
-``6_place.def`` and ``12_final.def`` of the same run): eight tiles of
-17,992 placed cells and the top's 76,334, and eight tiles of 18,858
-routed cells and the top's 115,359.
+``6_place.def`` and ``12_final.def`` of the release run at 92c5225):
+eight tiles of 17,992 placed cells and the top's 76,334, and eight tiles
+of 18,858 routed cells and the top's 116,740.
 
 ================================  ==============  ===========  ========  =======================
 level                             first estimate  synthesized  ceiling   flops
@@ -569,7 +569,7 @@ level                             first estimate  synthesized  ceiling   flops
 ``hisq_tile``                     26,000          17,078       34,200    2,364
 ``hisq_cluster``, own logic       19,000          50,742       101,400   15,344
 all, placed                       227,000         220,270      --        --
-all, routed                       --              266,223      --        --
+all, routed                       --              267,604      --        --
 ================================  ==============  ===========  ========  =======================
 
 ``VECTOR_MULTIPLIERS`` is 3. With 2 the vector passes take
@@ -587,9 +587,9 @@ an inverted output, so a register bit also costs an inverter (8,641 in
 the top), and each stored word is written and read through multiplexers
 by slot and position. Flops and inverters alone make 23,985 cells, the
 vector unit 13,349, and the storage's multiplexers and the control the
-rest, 50,742 in all. The routed top adds 39,025 cells to the placed one,
-nearly all buffers added by the clock tree and by timing repair (27,415 BUFx2 and
-7,827 BUFx4).
+rest, 50,742 in all. The routed top adds 40,406 cells to the placed one,
+nearly all buffers added by the clock tree and by timing repair (in the
+layout of commit 0673f78, 27,415 of 39,025 were BUFx2 and 7,827 BUFx4).
 
 Floorplan
 ---------

@@ -39,9 +39,9 @@ it.
 Figures
 -------
 
-The figures below are from the release run, ``make signoff
-SIGNOFF_FLAGS=--record`` at commit 0673f78 (RTL of commit b79212d), and
-its release checks. The reports are ``vt_mix_before.rpt`` and
+The figures below are from the release run of release 1.0 at commit
+92c5225 (RTL of commit b79212d), recorded in *Release runs*, and its
+release checks (``make cluster-signoff release-checks``). The reports are ``vt_mix_before.rpt`` and
 ``vt_mix.rpt`` of each level in the hand-off. Shares are of the level's
 standard cells.
 
@@ -50,11 +50,11 @@ Standard cells by flavor:
 ==============  =================  =================  =================  =================
 flavor          tile, before       tile, after        top, before        top, after
 ==============  =================  =================  =================  =================
-RVT             14,233 (75.5%)     17,343 (92.0%)     95,325 (82.6%)     106,666 (92.5%)
-LVT             3,686 (19.5%)      1,122 (5.9%)       9,397 (8.1%)       3,612 (3.1%)
-SLVT            939 (5.0%)         393 (2.1%)         10,637 (9.2%)      5,081 (4.4%)
-all             18,858             18,858             115,359            115,359
-left out        612                59,834             188,085            188,085
+RVT             14,233 (75.5%)     17,343 (92.0%)     92,817 (79.5%)     106,092 (90.9%)
+LVT             3,686 (19.5%)      1,122 (5.9%)       10,514 (9.0%)      3,933 (3.4%)
+SLVT            939 (5.0%)         393 (2.1%)         13,409 (11.5%)     6,715 (5.8%)
+all             18,858             18,858             116,740            116,740
+left out        612                59,834             189,728            189,728
 ==============  =================  =================  =================  =================
 
 The cells left out are taps in the tile before recovery, and taps, fill
@@ -66,13 +66,13 @@ Leakage at TT:
 figure                                                   before recovery  after recovery
 =======================================================  ===============  ===============
 tile, its own cells                                      11.04 uW         5.80 uW
-top, its own cells                                       0.149 mW         0.082 mW
+top, its own cells                                       0.180 mW         0.096 mW
 eight tiles, from the tile's report                      0.088 mW         0.046 mW
 20 SRAMs, typical view (estimate)                        2.578 mW         2.578 mW
-cluster, all of it (estimate)                            2.815 mW         2.706 mW
-standard cells of one cluster, top and eight tiles       0.237 mW         0.128 mW
-16 clusters of a chip (estimate)                         45.04 mW         43.30 mW
-standard cells of 16 clusters                            3.79 mW          2.05 mW
+cluster, all of it (estimate)                            2.846 mW         2.721 mW
+standard cells of one cluster, top and eight tiles       0.268 mW         0.143 mW
+16 clusters of a chip (estimate)                         45.54 mW         43.53 mW
+standard cells of 16 clusters                            4.29 mW          2.28 mW
 =======================================================  ===============  ===============
 
 The chip figures are 16 times those of one cluster. The SRAMs' leakage
@@ -87,9 +87,9 @@ specification:
 check                                  setup at SS      hold at FF
 =====================================  ===============  ===============
 ``hisq_tile`` sign-off                 +25.1 ps         +9.2 ps
-``hisq_cluster`` sign-off              +22.5 ps         +8.4 ps
-flat timing, func mode                 +10.2 ps         +9.0 ps
-flat timing, shift mode                --               +9.0 ps
+``hisq_cluster`` sign-off              +19.1 ps         +7.3 ps
+flat timing, func mode                 +10.3 ps         +8.4 ps
+flat timing, shift mode                --               +8.4 ps
 =====================================  ===============  ===============
 
 Both sign-off runs, which time both modes at SS, TT and FF, ended

@@ -7,7 +7,8 @@ It builds both levels from RTL to GDS, runs the whole sign-off of the
 tile and then of the cluster, and then the release checks: Vt mix and
 leakage of both levels before and after recovery, scan shift through
 every chain of both routed netlists, flat timing across both levels,
-the four-state simulation and the hand-off views. Three runs were made.
+the four-state simulation, the internal monitors, the hand-off views
+and the hand-off check. Four runs were made.
 
 First run, commit de290da
 -------------------------
@@ -141,3 +142,113 @@ two clocks.
 The routed levels are pictured in ``doc/pictures/hisq_tile_final.png``
 and ``doc/pictures/hisq_cluster_final.png``, drawn by ``make
 tile-picture-final cluster-picture-final`` from this run's databases.
+
+Fourth run, release 1.0, commit 92c5225
+---------------------------------------
+
+The fourth run is release 1.0. It was made in a fresh clone with an
+empty build folder and an empty home, on eight cores with eight threads,
+and it applies the release bars at both levels (``SIGNOFF_FLAGS`` is
+``--release`` by default now). It came in four steps on the one build
+folder, because ``--release`` and ``--record`` can't be given together
+and the clock-tree change of the SRAMs had moved the cluster's wire
+length by 2.8%:
+
+1. ``make tile-gds tile-views`` at commit a480538
+   and ``make cluster-gds`` at d5b1852 built both levels from RTL to GDS.
+   The cluster's sign-off netlist then failed the sign-off's reader,
+   because the new clock leaf split gave its buffer and its net one name
+   (``ERROR: Cannot add cell `\clock_leaf_split_0' because a signal with
+   the same name was already created``), and commit 2a6b61f gave the net
+   a name of its own.
+2. The cluster's new figures were recorded in ``runs/signoff.csv`` by a
+   sign-off run of the placement, routing, slack, constraint and
+   exception checks with ``--record`` on the layout of d5b1852 (commit
+   92c5225). Its power check failed on the netlist fault above, so
+   ``power_mw`` keeps the figure of the third run.
+3. ``make cluster-gds`` at 92c5225 built the cluster again, and
+   ``make tile-signoff`` ran the tile's sign-off at the release bars.
+4. ``make cluster-signoff release-checks`` ran the cluster's sign-off
+   at the release bars and the release checks.
+
+The tile's inputs are the same at every commit of these steps, and its
+databases are byte-identical to those of the third run. The cluster's
+placement is byte-identical to the third run's. Its final layout
+differs from that of step 2 by the split net's name, and the reroute of
+the nets after the split came out a little differently: setup at SS is
++19.1 ps here against +15.2 ps there, hold +7.3 ps at both. The record
+check passed on all 16 figures, power among them (162.5 mW against
+162.0 recorded).
+
+::
+
+    SIGNOFF PASS hisq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hisq_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==================================  =========================  =========================
+figure                              ``hisq_tile``              ``hisq_cluster``
+==================================  =========================  =========================
+setup slack at SS                   +25.1 ps                   +19.1 ps
+hold slack at FF                    +9.2 ps                    +7.3 ps
+clock latency at SS                 267 ps                     486 ps
+clock skew / port skew              8.3 / 3.7 ps               71.1 / 49.1 ps
+clock slew at TT                    26.3 ps                    52.2 ps
+static drop                         0.42% (2.96 mV)            0.96% (6.75 mV)
+utilization                         62.8%                      66.2%
+line / branch coverage              100 / 100%                 99.3 / 98.8%
+mutants caught, all / control       30 of 30 / 19 of 20        27 of 30 / 19 of 20
+workload power (estimate)           5.25 mW                    162.5 mW
+DRC, LVS                            clean                      clean
+==================================  =========================  =========================
+
+The release checks gave:
+
+==================================  =========================  =========================
+figure                              ``hisq_tile``              ``hisq_cluster``
+==================================  =========================  =========================
+standard cells against ceiling      17,078 of 34,200           50,742 of 101,400
+RVT / LVT / SLVT before recovery    75.5 / 19.5 / 5.0%         79.5 / 9.0 / 11.5%
+RVT / LVT / SLVT after recovery     92.0 / 5.9 / 2.1%          90.9 / 3.4 / 5.8%
+leakage at TT, before / after       11.04 / 5.80 uW            0.180 / 0.096 mW
+leakage at TT with macros           --                         2.85 / 2.72 mW (estimate)
+scan chains shifted                 2                          16 on clk (2,129 to 2,132
+                                                               flops), 1 on cfg_clk (177)
+flat timing, func                   --                         setup +10.3 ps at SS,
+                                                               hold +8.4 ps at FF
+flat timing, shift                  --                         hold +23.7 ps at SS,
+                                                               +8.4 ps at FF
+four-state simulation               --                         registers, workload,
+                                                               core_reset, cfg_reset pass
+internal monitors                   --                         pass, outer pass at most
+                                                               16 cycles
+hand-off check                      --                         FAIL: link inputs -2.7 ps
+                                                               at SS; FF hold passes
+==================================  =========================  =========================
+
+The release checks ran on the same commit and layouts in two places:
+in the clean clone after the cluster's sign-off, and in a development
+build at 92c5225 (``make cluster-gds release-checks``) whose cluster
+DEF is byte-identical to the clone's. The figures above are from the
+development build. Its release checks passed every step up to the
+hand-off check, which failed::
+
+    handoff_check: clk reaches the cluster's registers 438.2 to 530.8 ps after its pin at SS
+    FAIL link inputs: setup slack -2.7 ps at SS
+    handoff_check: 1 faults
+
+The check takes the chip's registers at the latest arrival of the
+cluster's registers, which the SRAM clock branches spread further than
+before (434.6 to 513.5 ps in the third run, when the link inputs had
++11.5 ps). The specification counts the budgets from the mean arrival,
+against which the cluster's sign-off meets them. The check was left as
+it is and the miss stands open. Run on its own at FF it passed, every
+hold slack positive (worst +24.0 ps, register port inputs), and
+``make handoff-check-fault`` failed on each of its broken views. The
+hand-off itself, with SHA256SUMS, was written before the check.
+
+The sign-off left out what its notes say (a draw of DRC windows, random
+cycles for some equivalence points, glitch power, the SRAMs' typical
+view), as in the third run, and nothing here checks those further.
+The routed cluster is pictured in ``doc/pictures/hisq_cluster_final.png``,
+drawn by ``make cluster-picture-final`` from this layout.
+

@@ -169,3 +169,13 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um
      - 4e3ee51, ``make CPUS=4-10 THREADS=8 cluster-gds``, ``signoff run signoff/hisq_cluster.toml --only slack,clocks,electrical -j 4 --out build/cts_slack``
+   * - `release_4 <release.rst>`_
+     - both
+     - GDS, whole sign-off of both levels at the release bars: SIGNOFF PASS at both; release checks fail on the hand-off check only
+     - +19.1 ps (flat +10.3 ps)
+     - 0
+     - +7.3 ps at FF (flat +8.4 ps)
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 66.2%
+     - 92c5225, ``make tile-signoff``, ``make cluster-signoff release-checks``

@@ -20,52 +20,61 @@ run is [runs/release.rst](runs/release.rst).
 
 ## Status
 
-The RTL is frozen at commit b79212d. From there on an RTL change needs a
-reason from a report, a review or a failing test, and CI measures
-coverage.
+Release 1.0 is commit 92c5225. The RTL is frozen at commit b79212d;
+from there on an RTL change needs a reason from a report, a review or a
+failing test, and CI measures coverage.
 
-`make signoff SIGNOFF_FLAGS=--record` at commit 0673f78 (RTL of
-b79212d), from a clean checkout on eight cores, built both levels from
-RTL to GDS and ended SIGNOFF PASS for the tile (26 checks passed) and
-for the cluster (29 checks passed, the levels check among them). The
-project's own release checks passed on the same databases: scan shift
-through every chain, flat timing across both levels, the four-state
-simulation, the Vt-mix and leakage reports, and the hand-off views. The
-run took 87 minutes and wrote the cluster's figures to
-`runs/signoff.csv`, which the sequencer change had moved. Both levels
-are signed off at 850 MHz with the Vt mix met at each. The one target
-of the specification that is missed is the size of the top's own logic
-(see *Open items*).
+The release run, recorded in [runs/release.rst](runs/release.rst), built
+both levels from RTL to GDS in a fresh clone with an empty build folder
+and an empty home, on eight cores with eight threads, and ran
+`signoff run --release` on each, the tile first. Both ended SIGNOFF
+PASS with the specification's limits and outline goals, with nothing on
+the pending list (`tb/pending` is empty). On the same layouts (a
+development build at the same commit whose cluster DEF is
+byte-identical to the clone's, see runs/release.rst) the release checks
+passed the size checks, the Vt mix and leakage of both
+levels before and after recovery, scan shift through all 2 + 17 chains,
+flat timing across both levels at SS and FF in both modes, the
+four-state simulation, the internal monitors and the hand-off with its
+checksums. The hand-off check failed: with the chip's registers taken
+at the latest clock arrival of the cluster's registers, the link inputs
+miss setup at SS by 2.7 ps in the cluster's timing view (see *Open
+items*). Both levels are signed off at 850 MHz.
 
-| target | limit | measured | commit, command |
+In the table, "release" stands for the release run at 92c5225 (`make
+tile-signoff`, then `make cluster-signoff release-checks`, see
+[runs/release.rst](runs/release.rst)).
+
+| target | limit | measured | run |
 |---|---|---|---|
-| tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| cluster whole sign-off, levels check included | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| setup WNS at SS, tile / cluster | 0 | +25.1 / +22.5 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| hold WNS at FF, tile / cluster | 0 | +9.2 / +8.4 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| flat timing across both levels, SS setup / FF hold, both modes | 0 | +10.2 ps / +9.0 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| static IR drop, tile / cluster | 0.5% / 1.5%, together 2% a rail | 0.42% / 0.96% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| SLVT / RVT of the tile, after recovery | at most 28% / at least 30% | 2.1% / 92.0% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| SLVT / RVT of the top's own cells, after recovery | at most 28% / at least 30% | 4.4% / 92.5% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| tile leakage at TT, before / after recovery | reported | 11.04 / 5.80 uW | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| top's own leakage at TT, before / after recovery | reported | 0.149 / 0.082 mW (2.81 / 2.71 mW with tiles and SRAMs, an estimate) | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| SRAM and tile clock pins against the registers' mean arrival | within 30 ps | +28.6 ps at worst (SRAM pair p0, p1 at SS) | 0673f78, `make signoff SIGNOFF_FLAGS=--record`, `build/cluster/reports/12_final/clock.rpt` |
-| port register skew, cluster | 58.8 ps | 27.3 ps | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| tile clock insertion delay | recorded | 267 ps at SS, 139 ps at FF | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| scan shift, 2 tile chains and 17 cluster chains | every chain | pass, every chain | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| four-state simulation, control outputs after reset | none unknown | pass | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| iteration cycles, testbench workload | at most 21,500 | 21,149 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| outer-pass latency to red_sum | at most 18 cycles | 16 | 3468666, RTL count in the vector unit and feeder |
-| line / branch coverage, cluster | 90% / 90% | 99.3% / 98.8% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| line / branch coverage, tile | 90% / 90% | 100% / 100% | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| mutants caught, cluster | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| mutants caught, tile | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| tile cells | ceiling 52,000 | 17,076 | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| top's own cells | ceiling 38,000 | 50,640 (over) | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| tile outline | 2:1, 58% utilization | 2.00:1, 58% of the synthesized area at sizing, 62.8% routed | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| cluster outline | 1.4:1, channels at most 10 um | 1.404:1, channels 9.72 and 9.99 um | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| DRC and LVS, both levels | clean | clean | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
-| workload power, cluster | reported | 162.0 mW (estimate) | 0673f78, `make signoff SIGNOFF_FLAGS=--record` |
+| tile whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | release |
+| cluster whole sign-off, release bars, levels check included | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | release |
+| setup WNS at SS, tile / cluster | 0 | +25.1 / +19.1 ps | release |
+| hold WNS at FF, tile / cluster | 0 | +9.2 / +7.3 ps | release |
+| flat timing across both levels, SS setup / FF hold, both modes | 0 | +10.3 ps / +8.4 ps | release |
+| static IR drop, tile / cluster | 0.5% / 1.5%, together 2% a rail | 0.42% / 0.96% | release |
+| SLVT / RVT of the tile, after recovery | at most 28% / at least 30% | 2.1% / 92.0% | release |
+| SLVT / RVT of the top's own cells, after recovery | at most 28% / at least 30% | 5.8% / 90.9% | release |
+| tile leakage at TT, before / after recovery | reported | 11.04 / 5.80 uW | release |
+| top's own leakage at TT, before / after recovery | reported | 0.180 / 0.096 mW (2.85 / 2.72 mW with tiles and SRAMs, an estimate) | release |
+| SRAM and tile clock pins against the registers' mean arrival, SS and FF | within 20 ps | -18.6 to +16.0 ps at SS, -12.0 to +8.2 ps at FF (worst SRAM x3 at SS) | release, `build/cluster/reports/12_final/clock.rpt` |
+| clock slew at register pins, TT | 60 ps | 52.2 ps | release |
+| port register skew, cluster | 58.8 ps | 49.1 ps | release |
+| scan shift, 2 tile chains and 17 cluster chains | every chain | pass, every chain | release |
+| four-state simulation, control outputs after reset | none unknown | pass | release |
+| iteration cycles, testbench workload | at most 21,500 | 21,149 | release |
+| outer-pass latency to red_sum | at most 18 cycles | 16, worst of 11 runs with an outer pass | release, `make bench-monitors` |
+| line / branch coverage, cluster | 90% / 90% | 99.3% / 98.8% | release |
+| line / branch coverage, tile | 90% / 90% | 100% / 100% | release |
+| mutants caught, cluster | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | release |
+| mutants caught, tile | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | release |
+| tile cells, synthesized | ceiling 34,200 | 17,078 | release, `make tile-size` |
+| top's own cells, synthesized | ceiling 101,400 | 50,742 | release, `make cluster-size` |
+| tile outline | goal 4,620 um2; 2:1, 58% utilization | 4,619.5 um2; 2.00:1, 58% of the synthesized area at sizing, 62.8% routed | release |
+| cluster outline | goal 123,814 um2; 1.4:1, channels at most 10 um | 123,813 um2; 1.404:1, channels 9.72 and 9.99 um | release |
+| DRC and LVS, both levels | clean | clean | release |
+| workload power, cluster | reported | 162.5 mW (estimate) | release |
+| hand-off check, worst port slack of the cluster's Liberty model, SS setup / FF hold | 0 | -2.7 ps (link inputs, chip registers at the latest arrival; missed) / +24.0 ps | release, `make handoff-check` |
 
 Setup figures are at SS (0.63 V, 100 C) and hold at FF, from the
 sign-off's extracted parasitics with 5% on-chip variation and 35 ps of
@@ -81,7 +90,7 @@ The frozen outlines are those of the release run:
 | die | 96.12 x 48.06 um | 416.88 x 297.00 um |
 | core | 93.96 x 46.98 um | 414.72 x 294.84 um |
 | aspect ratio | 2.00:1 | 1.404:1 |
-| utilization, routed | 62.8% | 66.1% |
+| utilization, routed | 62.8% | 66.2% |
 | channels | none | 9.72 um between tile columns, 9.99 um between tile rows |
 | routing layers | M2 to M6, a third of M6 left to the top | M2 to M7, supply on M8 and M9 |
 
@@ -113,22 +122,40 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 
 ## Open items
 
-- The top's own logic is 50,640 cells against the plan's ceiling of
-  38,000 (row `top_cells_ceiling` in `tb/pending`, and the
-  specification, *Sizes*). Sign-off's size bar of 57,000 passes.
+- The hand-off check fails on the link inputs at SS (-2.7 ps). It takes
+  the chip's registers at the latest clock arrival of the cluster's
+  registers, which the SRAM clock branches of release 1.0 spread over
+  92.6 ps at SS (438.2 to 530.8 ps), and so reads the budgets more
+  strictly than the specification, which counts them from the mean
+  arrival. The cluster's sign-off, which counts from the mean, meets
+  every port budget. The check stays as it is and stands as a miss
+  until the timing view carries the mean or the spread is narrowed
+  (integration notes, *Figures*).
+- The SRAM and tile clock pins are within 20 ps of the registers' mean
+  at SS and FF by 1.4 ps only (x3 at -18.6 ps). The branches are aimed
+  on placement estimates, which misjudge the tree's branches by up to
+  34 ps against extraction (runs/cluster_sram_clock.rst). The change
+  cost port skew (49.1 of 58.8 ps, against 27.3 before), and setup and
+  hold margin.
 - Five mutants survive: 2, 4, 25 and 100 at the cluster and 92 at the
-  tile. Each changes nothing that the ports show under the
-  specification (verification plan, *Mutants*), and no test catches
-  them, so they stand as weaknesses of the testbench.
-- The clock pins of SRAM pair p0, p1 arrive 28.6 ps after the registers'
-  mean at SS, within the 30 ps limit with little margin.
+  tile. Their conditions can't be reached from the ports within the
+  specification, and monitors bound into the testbench show that they
+  never arise in the twelve runs (verification plan, *Internal
+  monitors* and *Mutants*); this is shown by runs, not proved.
+- The cluster's figures in `runs/signoff.csv` were recorded by a partial
+  sign-off run on a layout byte-identical to the release's, since
+  `--release` and `--record` can't be given together; `power_mw` keeps
+  the figure of the third release run (runs/release.rst).
 - The cluster's timing models leave out the clock-crossing bounds,
-  which are `set_max_delay` between clk and cfg_clk.
+  which are `set_max_delay` between clk and cfg_clk, and shift mode
+  (integration notes, *Port timing*). A plain timing session of the
+  delivered shift constraints finds endpoints without a clock behind
+  the clock gates; the sign-off times shift mode itself.
 - Power, leakage with macros, IR drop and the timing of paths through
   the SRAMs rest on the SRAMs' typical-only model and are estimates.
 - The sign-off's DRC judges a draw of windows (36 of 50 in the tile,
   252 of 1,260 in the cluster), its RTL equivalence leaves 578 compare
   points of the tile and 103 of the cluster to 20,000 random cycles,
-  and its power leaves out glitches. Nothing here
-  checks these further.
+  and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
+- CI took 22.4 minutes on a clean clone at 1c0d902, over the aim of 20.
