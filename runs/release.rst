@@ -226,11 +226,11 @@ hand-off check                      --                         FAIL: link inputs
 ==================================  =========================  =========================
 
 The release checks ran on the same commit and layouts in two places:
-in the clean clone after the cluster's sign-off, and in a development
-build at 92c5225 (``make cluster-gds release-checks``) whose cluster
-DEF is byte-identical to the clone's. The figures above are from the
-development build. Its release checks passed every step up to the
-hand-off check, which failed::
+in the clean clone after the cluster's sign-off (step 4, 94.9 minutes
+with the sign-off), and in a development build at 92c5225 (``make
+cluster-gds release-checks``) whose cluster DEF is byte-identical to the
+clone's. Both gave the same figures. Both passed every step up to the
+hand-off check, which failed in both::
 
     handoff_check: clk reaches the cluster's registers 438.2 to 530.8 ps after its pin at SS
     FAIL link inputs: setup slack -2.7 ps at SS

@@ -29,10 +29,8 @@ both levels from RTL to GDS in a fresh clone with an empty build folder
 and an empty home, on eight cores with eight threads, and ran
 `signoff run --release` on each, the tile first. Both ended SIGNOFF
 PASS with the specification's limits and outline goals, with nothing on
-the pending list (`tb/pending` is empty). On the same layouts (a
-development build at the same commit whose cluster DEF is
-byte-identical to the clone's, see runs/release.rst) the release checks
-passed the size checks, the Vt mix and leakage of both
+the pending list (`tb/pending` is empty). On the same databases the
+release checks passed the size checks, the Vt mix and leakage of both
 levels before and after recovery, scan shift through all 2 + 17 chains,
 flat timing across both levels at SS and FF in both modes, the
 four-state simulation, the internal monitors and the hand-off with its
