@@ -185,6 +185,44 @@ check passed on all 16 figures, power among them (162.5 mW against
     SIGNOFF PASS hisq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS hisq_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Excerpt of the cluster's sign-off at the release bars::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 72 s
+    PASS  design       14 of 14 items passed, 107 s
+    PASS  grid         7 of 7 items passed, 233 s
+    PASS  crossings    8 of 8 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 367 s
+    PASS  lvs          7 of 7 items passed, 539 s
+    PASS  macros       11 of 11 items passed, 589 s
+    PASS  coverage     3 of 3 items passed, 882 s
+    PASS  parasitics   3 of 3 items passed, 1016 s
+    PASS  electrical   13 of 13 items passed, 1016 s
+    PASS  slack        36 of 36 items passed, 1019 s
+    PASS  corners      11 of 11 items passed, 1020 s
+    PASS  bench        16 of 16 items passed, 1024 s
+    PASS  rtl          7 of 7 items passed, 1055 s
+    PASS  power        4 of 4 items passed, 1217 s
+    PASS  ir           2 of 2 items passed, 1889 s
+    PASS  routing      6 of 6 items passed, 2414 s
+    PASS  gatesim      24 of 24 items passed, 2718 s
+    PASS  exceptions   3 of 3 items passed, 2810 s
+    PASS  clocks       16 of 16 items passed, 2810 s
+    PASS  constrained  19 of 19 items passed, 2810 s
+    PASS  sdc          21 of 21 items passed, 2811 s
+    PASS  mutants      2 of 2 items passed, 4148 s
+    PASS  drc          3 of 3 items passed, 4624 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    FAIL link inputs: setup slack -2.7 ps at SS
+
 ==================================  =========================  =========================
 figure                              ``hisq_tile``              ``hisq_cluster``
 ==================================  =========================  =========================

@@ -29,7 +29,7 @@ both levels from RTL to GDS in a fresh clone with an empty build folder
 and an empty home, on eight cores with eight threads, and ran
 `signoff run --release` on each, the tile first. Both ended SIGNOFF
 PASS with the specification's limits and outline goals, with nothing on
-the pending list (`tb/pending` is empty). On the same databases the
+the sign-off's pending list. On the same databases the
 release checks passed the size checks, the Vt mix and leakage of both
 levels before and after recovery, scan shift through all 2 + 17 chains,
 flat timing across both levels at SS and FF in both modes, the
@@ -128,7 +128,9 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
   arrival. The cluster's sign-off, which counts from the mean, meets
   every port budget. The check stays as it is and stands as a miss
   until the timing view carries the mean or the spread is narrowed
-  (integration notes, *Figures*).
+  (integration notes, *Figures*; row `handoff_check_link_inputs` in
+  `tb/pending`). The fault run of the check still fails on each broken
+  view, but the intact hand-off now fails as well.
 - The SRAM and tile clock pins are within 20 ps of the registers' mean
   at SS and FF by 1.4 ps only (x3 at -18.6 ps). The branches are aimed
   on placement estimates, which misjudge the tree's branches by up to
