@@ -91,10 +91,17 @@ A percentage is of the period of the port's clock. scan_in and scan_out
 0 to 15 are on clk, and 16 on cfg_clk. scan_en is 0 in func mode and 1
 in shift mode, where it is timed on clk.
 
-Because the budgets count from the cluster's registers, the chip's
-clock tree must deliver clk and cfg_clk to the cluster's pins early by
-the cluster's insertion delay. The timing views give it as the minimum
-and maximum clock tree paths of each clock pin.
+Because the budgets count from the mean clock arrival at the cluster's
+registers, the chip's clock tree must deliver clk and cfg_clk to the
+cluster's pins early by that mean, so that the chip's registers at the
+cluster's ports see the edge when the cluster's registers do on
+average. The timing views give only the earliest and the latest arrival
+(the minimum and maximum clock tree paths of each clock pin); the mean
+at each corner is delivered beside them in
+``hisq_cluster_ss_clocks.rpt`` and ``hisq_cluster_ff_clocks.rpt``
+(see *Views*). A chip tree balanced to the latest arrival instead takes
+up to the difference between the latest and the mean from the setup
+margin of the inputs (see *Figures*).
 
 The timing views model func mode only, written with the clock tree
 built. They leave out these arcs:
@@ -198,38 +205,43 @@ routed databases, with a SHA256SUMS file. ``make handoff-check`` then
 reads them as chip integration does (see *Hand-off check*). Both are
 part of ``make signoff``.
 
-========================================  ===============================================================
-file                                      content and how it is made
-========================================  ===============================================================
-``hisq_cluster/hisq_cluster.gds``         the final DEF streamed with the kit's cells and the tile's
-                                          layout; the SRAMs are empty cells
-``hisq_cluster/hisq_cluster.lef``         abstract of the final database (``write_abstract_lef``):
-                                          pins, obstructions on M1 to M9, supply pins on M9
-``hisq_cluster/hisq_cluster_ss.lib``,     timing models (``write_timing_model``) in func mode, each
-``hisq_cluster/hisq_cluster_ff.lib``      written in a session with its corner alone, its corner's
-                                          parasitics and constraints without port drivers
-``hisq_cluster/hisq_cluster.v``           final netlist without taps, fill and decap; the tiles are
-                                          ``hisq_tile`` instances and the SRAMs ``fakeram_256x128``
-``hisq_cluster/hisq_cluster_ss.spef``,    parasitics of the final routes (``extract_parasitics``), one
-``hisq_cluster/hisq_cluster_ff.spef``     session a corner; ASAP7 has one set of extraction rules, so
-                                          both carry the same values
-``hisq_cluster/hisq_cluster_func.sdc``,   func and shift constraints as the sign-off reads them, with
-``hisq_cluster/hisq_cluster_shift.sdc``   the tree built (``write_sdc``); flat, reading and naming no
-                                          file, with budgets from a register clock pin at the mean
-                                          arrival of the netlist
-``hisq_cluster/vt_mix.rpt``,              Vt mix and leakage at TT of the top after and before
-``hisq_cluster/vt_mix_before.rpt``        leakage recovery (``make cluster-vt-mix``)
-``hisq_tile/hisq_tile.gds``,              the tile's layout and abstract, its M6 corridor left open
+==============================================  ===============================================================
+file                                            content and how it is made
+==============================================  ===============================================================
+``hisq_cluster/hisq_cluster.gds``               the final DEF streamed with the kit's cells and the tile's
+                                                layout; the SRAMs are empty cells
+``hisq_cluster/hisq_cluster.lef``               abstract of the final database (``write_abstract_lef``):
+                                                pins, obstructions on M1 to M9, supply pins on M9
+``hisq_cluster/hisq_cluster_ss.lib``,           timing models (``write_timing_model``) in func mode, each
+``hisq_cluster/hisq_cluster_ff.lib``            written in a session with its corner alone, its corner's
+                                                parasitics and constraints without port drivers
+``hisq_cluster/hisq_cluster_ss_clocks.rpt``,    mean arrival of clk and cfg_clk at the cluster's registers
+``hisq_cluster/hisq_cluster_ff_clocks.rpt``     (SRAMs, tiles and clock gates left out), in ps after the
+                                                clock's pin, written in the session of that corner's timing
+                                                model from the same parasitics and undriven clock pins; the
+                                                port budgets count from it
+``hisq_cluster/hisq_cluster.v``                 final netlist without taps, fill and decap; the tiles are
+                                                ``hisq_tile`` instances and the SRAMs ``fakeram_256x128``
+``hisq_cluster/hisq_cluster_ss.spef``,          parasitics of the final routes (``extract_parasitics``), one
+``hisq_cluster/hisq_cluster_ff.spef``           session a corner; ASAP7 has one set of extraction rules, so
+                                                both carry the same values
+``hisq_cluster/hisq_cluster_func.sdc``,         func and shift constraints as the sign-off reads them, with
+``hisq_cluster/hisq_cluster_shift.sdc``         the tree built (``write_sdc``); flat, reading and naming no
+                                                file, with budgets from a register clock pin at the mean
+                                                arrival of the netlist
+``hisq_cluster/vt_mix.rpt``,                    Vt mix and leakage at TT of the top after and before
+``hisq_cluster/vt_mix_before.rpt``              leakage recovery (``make cluster-vt-mix``)
+``hisq_tile/hisq_tile.gds``,                    the tile's layout and abstract, its M6 corridor left open
 ``hisq_tile/hisq_tile.lef``
-``hisq_tile/hisq_tile_ss.lib``,           the tile's timing models, one corner a session, from the
-``hisq_tile/hisq_tile_ff.lib``,           parasitics of its finish stage, as the cluster was built and
-``hisq_tile/hisq_tile_tt.lib``            signed off with them
-``hisq_tile/hisq_tile.v``,                the tile's final netlist and its parasitics at SS and FF, for
-``hisq_tile/hisq_tile_ss.spef``,          flat timing across both levels
+``hisq_tile/hisq_tile_ss.lib``,                 the tile's timing models, one corner a session, from the
+``hisq_tile/hisq_tile_ff.lib``,                 parasitics of its finish stage, as the cluster was built and
+``hisq_tile/hisq_tile_tt.lib``                  signed off with them
+``hisq_tile/hisq_tile.v``,                      the tile's final netlist and its parasitics at SS and FF, for
+``hisq_tile/hisq_tile_ss.spef``,                flat timing across both levels
 ``hisq_tile/hisq_tile_ff.spef``
-``hisq_tile/vt_mix.rpt``,                 Vt mix and leakage at TT of the tile after and before
-``hisq_tile/vt_mix_before.rpt``           leakage recovery
-========================================  ===============================================================
+``hisq_tile/vt_mix.rpt``,                       Vt mix and leakage at TT of the tile after and before
+``hisq_tile/vt_mix_before.rpt``                 leakage recovery
+==============================================  ===============================================================
 
 The Vt mix and leakage of both levels are summarized in *HISQ cluster
 Vt mix and leakage*.
@@ -250,20 +262,28 @@ an empty OpenROAD session with the kit alone (technology LEF, cell LEF
 and Liberty at the corner), links the cluster as the one instance of a
 wrapper (``scripts/handoff_slot.v``) whose ports are those of the
 interface, and requires every pin of the LEF, the Liberty view and the
-instance to match. It applies the port budgets above in func mode, each
-clock defined at the cluster's pin, and takes the chip's registers at
-the earliest or the latest arrival of the cluster's registers, whichever
-is worse for the check. That is stricter than the specification, whose
-budgets count from the mean arrival (*HISQ cluster interface*, Port
-timing), since the timing view carries only the earliest and the latest.
-It reports the worst slack of every port group,
-setup at SS and hold at FF, and fails on a missing view, a file that
-does not read, an unlinked pin, a pin without an arc or a negative
-slack. ``make handoff-check-fault`` runs it on broken copies of the
+instance to match. It reads the clocks' mean arrival at the cluster's registers from the
+delivered clocks report of the corner, which must give both clocks on
+lines that read, with a mean between the earliest and the latest
+arrival of the Liberty view. It applies the port budgets above in func
+mode, each clock defined at the cluster's pin and driven as the view
+was written (without a driver; the data inputs get the specification's
+BUFx2_ASAP7_75t_R), and takes the chip's registers at that mean, as the
+specification counts the budgets (*HISQ cluster interface*, Port
+timing). It reports the worst slack of every port group, setup at SS
+and hold at FF, and fails on a missing view, a file that does not read,
+an unlinked pin, a pin without an arc or a negative slack. Beside it,
+for information only, it prints each group's slack with the chip's
+registers at the end of the cluster's spread of arrivals that is worse
+for the check (the latest for an input's setup and an output's hold,
+the earliest for the others), which is what a chip tree balanced to
+that end would leave; the check does not hold to that reading. ``make handoff-check-fault`` runs it on broken copies of the
 hand-off (``tests/cases/handoff_check/break.py``): a Liberty view
 without one pin, a missing view, a Liberty view cut off halfway, one
-output 1 ns late, constraints that source a file and constraints
-without the input delays of link_data. Each must fail with its own
+output 1 ns late, constraints that source a file, a clocks report
+without cfg_clk, one whose clk line does not read, one whose mean of
+clk lies 200 ps later than measured, and constraints without the input
+delays of link_data. Each must fail with its own
 message. Neither target runs in CI, which does not route.
 
 Figures

@@ -178,8 +178,10 @@ endef
 $(eval $(call corner-parasitics,$(TILE_DIR),$(TILE)))
 $(eval $(call corner-parasitics,$(CLUSTER_DIR),$(CLUSTER)))
 
-# the cluster's own views for the chip, one corner a session with that corner's parasitics, and its constraints in each mode
-CLUSTER_HANDOFF_VIEWS := $(CLUSTER_DIR)/views/$(CLUSTER).lef $(foreach corner,ss ff,$(CLUSTER_DIR)/views/$(CLUSTER)_$(corner).lib) \
+# the cluster's own views for the chip, one corner a session with that corner's parasitics, each with the clocks'
+# mean arrival at the registers, and its constraints in each mode
+CLUSTER_HANDOFF_VIEWS := $(CLUSTER_DIR)/views/$(CLUSTER).lef \
+	$(foreach corner,ss ff,$(CLUSTER_DIR)/views/$(CLUSTER)_$(corner).lib $(CLUSTER_DIR)/views/$(CLUSTER)_$(corner)_clocks.rpt) \
 	$(foreach mode,func shift,$(CLUSTER_DIR)/views/$(CLUSTER)_$(mode).sdc)
 $(CLUSTER_DIR)/stamps/views: $(CLUSTER_DIR)/12_final.odb $(CLUSTER_DIR)/12_final_ss.spef $(CLUSTER_DIR)/12_final_ff.spef \
 	flow/cluster/views.tcl flow/cluster/constraints.tcl FORCE
@@ -248,12 +250,16 @@ handoff-check:
 	done
 
 # a timing view without one pin, a missing view, a timing view cut off halfway, one whose output is 1 ns
-# late, constraints that source a file and constraints without some input delays must each fail the check
+# late, constraints that source a file, a clocks report without a clock, with a line that does not read
+# or with a mean outside the model's arrivals, and constraints without some input delays must each fail
 handoff-check-fault:
 	@rm -rf $(HANDOFF_CHECK_DIR)/faults && mkdir -p $(HANDOFF_CHECK_DIR)/faults
 	for case in pin:"FAIL cannot read hisq_cluster_ss.lib: .* pin red_sum_valid" missing:"FAIL missing view hisq_cluster/hisq_cluster_ff.lib" \
 	    truncated:"FAIL cannot read hisq_cluster_ss.lib" slow:"FAIL reduction_sum outputs: setup slack -[0-9.]+ ps at SS" \
-	    source:"FAIL hisq_cluster_func.sdc line 1 reads or names a file"; do \
+	    source:"FAIL hisq_cluster_func.sdc line 1 reads or names a file" \
+	    unclocked:"FAIL hisq_cluster_ss_clocks.rpt gives no mean arrival of cfg_clk" \
+	    garbled:"FAIL hisq_cluster_ss_clocks.rpt line [0-9]+ does not read: clk" \
+	    outside:"FAIL the mean arrival of clk, [0-9.]+ ps, lies outside the model's"; do \
 	    name=$${case%%:*}; \
 	    python3 tests/cases/handoff_check/break.py $$name $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)/faults/$$name || exit 1; \
 	    ! $(handoff_check) HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/faults/$$name CORNER=SS $(HANDOFF_CHECK) \

@@ -22,7 +22,7 @@ proc stop_on_faults {} {
 
 # every file that the hand-off lists
 set views {}
-foreach suffix {.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc} {
+foreach suffix {.gds .lef _ss.lib _ff.lib _ss_clocks.rpt _ff_clocks.rpt .v _ss.spef _ff.spef _func.sdc _shift.sdc} {
     lappend views $design/$design$suffix
 }
 foreach suffix {.gds .lef _ss.lib _ff.lib _tt.lib .v _ss.spef _ff.spef} {
@@ -147,10 +147,32 @@ if {[llength [get_lib_cells */$design]] != 1} {
 stop_on_faults
 puts [format "handoff_check: %s linked with %d pins joined to their ports at %s" $design $joined $corner]
 
-# Func mode of the specification at this corner, each clock defined at the cluster's own pin. The chip's
-# tree delivers the clock there early by the cluster's insertion delay, so that the chip's registers see
-# the edge with the cluster's. The model gives the earliest and latest arrival at the cluster's registers,
-# and each check takes the worse of the two for the chip's registers.
+# The clocks' mean arrival at the cluster's registers at this corner, delivered beside the timing view:
+# every line is a clock and its mean in ps, and both clocks must be there.
+set clocks_report $handoff/$design/${design}_${lower}_clocks.rpt
+set channel [open $clocks_report]
+set number 0
+foreach line [split [read -nonewline $channel] \n] {
+    incr number
+    if {[regexp {^\s*#} $line] || [regexp {^clock\s+mean_ps\s*$} $line]} continue
+    if {[regexp {^(clk|cfg_clk)\s+([0-9]+\.?[0-9]*)\s*$} $line -> clock value]} {
+        set mean($clock) $value
+    } else {
+        fail "[file tail $clocks_report] line $number does not read: [string range $line 0 120]"
+    }
+}
+close $channel
+foreach clock {clk cfg_clk} {
+    if {![info exists mean($clock)]} {
+        fail "[file tail $clocks_report] gives no mean arrival of $clock"
+    }
+}
+stop_on_faults
+
+# Func mode of the specification at this corner, each clock defined at the cluster's own pin, which the
+# chip's tree drives as the view and the mean were written: without a driver. The specification counts
+# the port budgets from the mean clock arrival at the cluster's registers, so the chip's tree delivers
+# the clock to the cluster's pin early by that mean, and the chip's registers see the edge at the mean.
 set core_period 1176
 set config_period 5000
 create_clock -name clk -period $core_period [get_pins u_cluster/clk]
@@ -158,7 +180,13 @@ create_clock -name cfg_clk -period $config_period [get_pins u_cluster/cfg_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk cfg_clk}} {
+        lappend data_inputs $port
+    }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 10 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -178,8 +206,15 @@ foreach clock {clk cfg_clk} {
         fail "the model of $design gives no insertion delay for $clock"
         stop_on_faults
     }
-    puts [format "handoff_check: %s reaches the cluster's registers %.1f to %.1f ps after its pin at %s" $clock {*}$insertion($clock) $corner]
+    lassign $insertion($clock) early late
+    puts [format "handoff_check: %s reaches the cluster's registers %.1f to %.1f ps after its pin at %s, mean %.1f ps" \
+        $clock $early $late $corner $mean($clock)]
+    # the mean of the registers lies between the earliest and the latest clock pin of the model
+    if {$mean($clock) < $early - 0.5 || $mean($clock) > $late + 0.5} {
+        fail "the mean arrival of $clock, $mean($clock) ps, lies outside the model's $early to $late ps"
+    }
 }
+stop_on_faults
 
 # The resets are asynchronous at the pins and enter synchronizers on both clocks. As in the cluster's own
 # constraints, the clock groups keep their paths and a bound of one core period replaces the clocks' checks.
@@ -213,17 +248,22 @@ if {$check eq "hold"} {
     lappend no_arcs rst_n cfg_rst_n
 }
 
-foreach {group inputs outputs clock input_budget output_budget} $groups {
-    lassign $insertion($clock) early late
-    if {[llength $inputs]} {
-        set ports [get_ports $inputs]
-        set_input_delay -clock $clock -max [expr {$input_budget + $late}] $ports
-        set_input_delay -clock $clock -min $early $ports
-    }
-    if {[llength $outputs]} {
-        set ports [get_ports $outputs]
-        set_output_delay -clock $clock -max [expr {$output_budget - $early}] $ports
-        set_output_delay -clock $clock -min [expr {-$late}] $ports
+# The chip's registers see the edge at the given arrivals, in ps after the cluster's pin: the launch of an
+# input at its latest and earliest, the capture of an output at its earliest and latest.
+proc apply_budgets {arrivals} {
+    global groups
+    foreach {group inputs outputs clock input_budget output_budget} $groups {
+        lassign [dict get $arrivals $clock] input_late input_early output_early output_late
+        if {[llength $inputs]} {
+            set ports [get_ports $inputs]
+            set_input_delay -clock $clock -max [expr {$input_budget + $input_late}] $ports
+            set_input_delay -clock $clock -min $input_early $ports
+        }
+        if {[llength $outputs]} {
+            set ports [get_ports $outputs]
+            set_output_delay -clock $clock -max [expr {$output_budget - $output_early}] $ports
+            set_output_delay -clock $clock -min [expr {-$output_late}] $ports
+        }
     }
 }
 
@@ -247,25 +287,61 @@ proc worst {pins side} {
     list $worst $missing
 }
 
-puts [format "%-18s %-9s %-8s %10s %12s" group direction clock budget "$check slack"]
+# worst slack of every group and direction with the budgets applied as they stand
+proc group_slacks {} {
+    global groups check side corner
+    set slacks {}
+    foreach {group inputs outputs clock input_budget output_budget} $groups {
+        foreach direction {input output} ports [list $inputs $outputs] {
+            if {![llength $ports]} continue
+            set pins [get_pins [lmap port $ports { string cat u_cluster/ $port }]]
+            lassign [worst $pins $side] slack missing
+            foreach pin $missing {
+                fail "$group: $pin has no $check arc in the model"
+            }
+            if {$slack eq "" && [llength $missing]} {
+                set slack missing
+            }
+            dict set slacks $group $direction $slack
+        }
+    }
+    return $slacks
+}
+
+# The specification's reading, which the check holds to: the chip's registers at the mean arrival.
+set at_mean {}
+foreach clock {clk cfg_clk} {
+    dict set at_mean $clock [lrepeat 4 $mean($clock)]
+}
+apply_budgets $at_mean
+set slacks [group_slacks]
+
+# For the integrator, a stricter reading that the check does not hold to: the chip's registers at the
+# end of the cluster's spread of arrivals that is worse for each check, as if the chip's tree were
+# balanced to the earliest or the latest register instead of the mean.
+set at_ends {}
+foreach clock {clk cfg_clk} {
+    lassign $insertion($clock) early late
+    dict set at_ends $clock [list $late $early $early $late]
+}
+apply_budgets $at_ends
+set end_slacks [group_slacks]
+
+puts [format "%-18s %-9s %-8s %10s %14s %14s" group direction clock budget "$check at mean" "at worse end"]
 foreach {group inputs outputs clock input_budget output_budget} $groups {
     foreach direction {input output} ports [list $inputs $outputs] budget [list $input_budget $output_budget] {
         if {![llength $ports]} continue
         if {$check eq "hold"} {
             set budget 0
         }
-        set pins [get_pins [lmap port $ports { string cat u_cluster/ $port }]]
-        lassign [worst $pins $side] slack missing
-        foreach pin $missing {
-            fail "$group: $pin has no $check arc in the model"
-        }
+        set slack [dict get $slacks $group $direction]
+        set end_slack [dict get $end_slacks $group $direction]
+        if {$slack eq "missing"} continue
         if {$slack eq ""} {
-            if {![llength $missing]} {
-                puts [format "%-18s %-9s %-8s %7.0f ps %12s" $group $direction $clock $budget "no arc"]
-            }
+            puts [format "%-18s %-9s %-8s %7.0f ps %14s %14s" $group $direction $clock $budget "no arc" "no arc"]
             continue
         }
-        puts [format "%-18s %-9s %-8s %7.0f ps %9.1f ps" $group $direction $clock $budget $slack]
+        puts [format "%-18s %-9s %-8s %7.0f ps %11.1f ps %11.1f ps" $group $direction $clock $budget $slack $end_slack]
         if {$slack < 0} {
             fail "$group ${direction}s: $check slack [format %.1f $slack] ps at $corner"
         }

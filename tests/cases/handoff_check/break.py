@@ -5,6 +5,7 @@ import re
 import sys
 
 LIBERTY = "hisq_cluster/hisq_cluster_ss.lib"
+CLOCKS = "hisq_cluster/hisq_cluster_ss_clocks.rpt"
 
 
 def pin_group(text, pin):
@@ -31,6 +32,9 @@ def later(match):
 # slow: every arc of one output pin in the SS timing view 1 ns longer
 # source: the func constraints read a file of the sign-off's installation
 # undelayed: the func constraints without the input delays of link_data
+# unclocked: the SS clocks report without the line of cfg_clk
+# garbled: the SS clocks report with its clk line cut after the clock's name
+# outside: the SS clocks report with the mean of clk 200 ps later than given
 def main():
     fault, source, target = sys.argv[1:4]
     source, target = pathlib.Path(source).resolve(), pathlib.Path(target)
@@ -64,6 +68,20 @@ def main():
         kept = [line for line in lines if not (line.startswith("set_input_delay") and "link_data[" in line)]
         constraints.write_text("".join(kept))
         print(f"break: {len(lines) - len(kept)} input delays of link_data taken out of {constraints.name}")
+    elif fault in ("unclocked", "garbled", "outside"):
+        report = target / CLOCKS
+        lines = report.read_text().splitlines(keepends=True)
+        report.unlink()
+        if fault == "unclocked":
+            kept = [line for line in lines if not line.startswith("cfg_clk ")]
+        elif fault == "garbled":
+            kept = ["clk\n" if line.startswith("clk ") else line for line in lines]
+        else:
+            kept = [f"clk {float(line.split()[1]) + 200.0:.1f}\n" if line.startswith("clk ") else line for line in lines]
+        if kept == lines:
+            sys.exit(f"break: {CLOCKS} has no line to change")
+        report.write_text("".join(kept))
+        print(f"break: {CLOCKS} {fault}")
     elif fault == "missing":
         (target / "hisq_cluster/hisq_cluster_ff.lib").unlink()
         print("break: hisq_cluster/hisq_cluster_ff.lib taken out")
