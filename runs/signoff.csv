@@ -8,8 +8,8 @@ hisq_cluster,exceptions,8
 hisq_cluster,hold_slack_ns,0.00731
 hisq_cluster,max_delays_ns,11.176
 hisq_cluster,period_ns,1.176
-hisq_cluster,power_mw,161.968
-hisq_cluster,setup_slack_ns,0.015151
+hisq_cluster,power_mw,162.541
+hisq_cluster,setup_slack_ns,0.019095
 hisq_cluster,synth_cells,50742
 hisq_cluster,timed_endpoints,69140
 hisq_cluster,wire_length_um,1.32346e+06
