@@ -290,7 +290,7 @@ Figures
 -------
 
 The figures below are from the release run of release 1.0 (commit
-92c5225, RTL of commit b79212d, recorded in *Release runs*), except
+7282112, RTL of commit b79212d, recorded in *Release runs*), except
 where a row names another source. The hand-off check rows are ``make
 handoff handoff-check`` on the databases of that run.
 
@@ -318,11 +318,17 @@ Measured figures:
 =============================================  ==========================================
 figure                                         value
 =============================================  ==========================================
-clk insertion at the registers, SS / FF        438.2 to 530.8 ps / 245.4 to 305.3 ps
+clk insertion at the registers, SS / FF        428.2 to 519.2 ps / 241.4 to 300.8 ps
                                                (timing views, hand-off check)
-cfg_clk insertion at the registers, SS / FF    149.8 to 167.6 ps / 80.7 to 91.2 ps
+clk mean arrival at the registers, SS / FF     460.5 / 259.3 ps (clocks reports)
+cfg_clk insertion at the registers, SS / FF    134.6 to 151.2 ps / 75.2 to 85.3 ps
                                                (timing views, hand-off check)
-clk latency, SS / FF                           486 / 271 ps (sign-off)
+cfg_clk mean arrival at the registers,         143.9 / 80.9 ps (clocks reports)
+SS / FF
+clk latency, SS / FF                           486 / 271 ps (sign-off, with the
+                                               specification's BUFx2_ASAP7_75t_R at
+                                               the pin, which the views and the
+                                               clocks reports leave out)
 port register skew                             49.1 ps of 58.8 (sign-off)
 outer pass to ``p . q`` on red_sum             worst 16 cycles of the limit 18
                                                (``make bench-monitors``)
@@ -340,34 +346,35 @@ endpoints without a clock in shift mode        22,713 (an OpenSTA session on the
 =============================================  ==========================================
 
 Worst slack of each port group in the hand-off check, with the chip's
-registers at the worse end of the cluster's insertion. The link inputs
-miss at SS by 2.7 ps in this reading, since the SRAM clock branches of
-release 1.0 spread the registers' arrivals to 92.6 ps at SS. Counted
-from the registers' mean, as the specification's budgets are, the
-cluster's own sign-off meets them (port skew 49.1 ps of 58.8), and the
-chip's tree must deliver clk to the cluster's pin early by the mean
-arrival (486 ps at SS), not by the latest one.
+registers at the cluster's mean arrival, which the check holds to, and
+for information at the end of the cluster's spread of arrivals that is
+worse for each check (the reading of release candidate 92c5225's
+check, which failed). A chip tree balanced to the latest arrival
+instead of the mean would leave the link inputs 0.7 ps short of setup
+at SS, since the SRAM clock branches spread the registers' arrivals
+over 91 ps at SS; balanced to the mean, every group has margin.
 
-==================  =========  =============  ============
-group               direction  setup at SS    hold at FF
-==================  =========  =============  ============
-link                input      -2.7 ps        +34.6 ps
-link                output     +180.7 ps      +89.4 ps
-halo in             input      +139.2 ps      +33.9 ps
-halo in             output     +189.2 ps      +114.1 ps
-halo out            input      +50.2 ps       +40.8 ps
-halo out            output     +80.2 ps       +82.4 ps
-reduction sum       input      +146.6 ps      +53.3 ps
-reduction sum       output     +79.2 ps       +53.2 ps
-reduction scalar    input      +110.9 ps      +48.0 ps
-reduction scalar    output     +122.5 ps      +93.8 ps
-register port       input      +2,775.2 ps    +24.0 ps
-register port       output     +2,509.3 ps    +52.9 ps
-scan on clk         input      +73.0 ps       +41.2 ps
-scan on clk         output     +63.9 ps       +133.6 ps
-scan on cfg_clk     input      +2,793.2 ps    +28.1 ps
-scan on cfg_clk     output     +2,793.6 ps    +55.5 ps
-core reset          input      +716.9 ps      no check
-configuration       input      +1,083.6 ps    no check
+==================  =========  ===========  ===========  ===========  ===========
+group               direction  setup at SS  at worse     hold at FF   at worse
+                               at mean      end          at mean      end
+==================  =========  ===========  ===========  ===========  ===========
+link                input      +58.0 ps     -0.7 ps      +53.2 ps     +35.3 ps
+link                output     +214.6 ps    +182.3 ps    +131.5 ps    +90.0 ps
+halo in             input      +200.0 ps    +141.3 ps    +52.5 ps     +34.6 ps
+halo in             output     +222.5 ps    +190.2 ps    +156.2 ps    +114.7 ps
+halo out            input      +111.0 ps    +52.3 ps     +59.5 ps     +41.5 ps
+halo out            output     +113.5 ps    +81.2 ps     +124.4 ps    +83.0 ps
+reduction sum       input      +207.4 ps    +148.7 ps    +72.0 ps     +54.1 ps
+reduction sum       output     +112.5 ps    +80.2 ps     +95.2 ps     +53.8 ps
+reduction scalar    input      +171.7 ps    +113.0 ps    +66.6 ps     +48.7 ps
+reduction scalar    output     +156.4 ps    +124.1 ps    +135.9 ps    +94.4 ps
+register port       input      +2,784.5 ps  +2,777.2 ps  +30.3 ps     +24.6 ps
+register port       output     +2,519.8 ps  +2,510.5 ps  +57.7 ps     +53.3 ps
+scan on clk         input      +133.8 ps    +75.0 ps     +59.8 ps     +41.9 ps
+scan on clk         output     +97.2 ps     +64.9 ps     +175.6 ps    +134.2 ps
+scan on cfg_clk     input      +2,802.5 ps  +2,795.2 ps  +34.5 ps     +28.8 ps
+scan on cfg_clk     output     +2,804.1 ps  +2,794.8 ps  +60.3 ps     +55.9 ps
+core reset          input      +772.7 ps    +714.0 ps    no check     no check
+configuration       input      +1,092.9 ps  +1,085.6 ps  no check     no check
 reset
-==================  =========  =============  ============
+==================  =========  ===========  ===========  ===========  ===========

@@ -556,10 +556,10 @@ synthesized sizes are every standard cell of each level's synthesis at
 SS with the three threshold flavors, as ``make tile-size cluster-size``
 counts them, from the release run (``make signoff
 SIGNOFF_FLAGS=--record``, commit 0673f78, RTL of commit b79212d), which
-the release run of commit 92c5225 repeats. The placed and routed rows count the standard cells of each level's DEF after
+the release runs of commits 92c5225 and 7282112 repeat. The placed and routed rows count the standard cells of each level's DEF after
 placement and after routing, taps, fill, decap and macros left out, by
 the Vt-mix script of the release checks (``make cluster-vt-mix`` on
-``6_place.def`` and ``12_final.def`` of the release run at 92c5225):
+``6_place.def`` and ``12_final.def`` of the release run at 7282112, whose counts equal those at 92c5225):
 eight tiles of 17,992 placed cells and the top's 76,334, and eight tiles
 of 18,858 routed cells and the top's 116,740.
 

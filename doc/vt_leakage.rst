@@ -40,8 +40,8 @@ Figures
 -------
 
 The figures below are from the release run of release 1.0 at commit
-92c5225 (RTL of commit b79212d), recorded in *Release runs*, and its
-release checks (``make cluster-signoff release-checks``). The reports are ``vt_mix_before.rpt`` and
+7282112 (RTL of commit b79212d), recorded in *Release runs*, and its
+release checks (``make signoff``). The reports are ``vt_mix_before.rpt`` and
 ``vt_mix.rpt`` of each level in the hand-off. Shares are of the level's
 standard cells.
 

@@ -8,7 +8,7 @@ tile and then of the cluster, and then the release checks: Vt mix and
 leakage of both levels before and after recovery, scan shift through
 every chain of both routed netlists, flat timing across both levels,
 the four-state simulation, the internal monitors, the hand-off views
-and the hand-off check. Four runs were made.
+and the hand-off check. Five runs were made.
 
 First run, commit de290da
 -------------------------
@@ -143,10 +143,11 @@ The routed levels are pictured in ``doc/pictures/hisq_tile_final.png``
 and ``doc/pictures/hisq_cluster_final.png``, drawn by ``make
 tile-picture-final cluster-picture-final`` from this run's databases.
 
-Fourth run, release 1.0, commit 92c5225
----------------------------------------
+Fourth run, release candidate, commit 92c5225
+---------------------------------------------
 
-The fourth run is release 1.0. It was made in a fresh clone with an
+The fourth run was made as release 1.0 and is superseded by the fifth
+run, since its hand-off check failed. It was made in a fresh clone with an
 empty build folder and an empty home, on eight cores with eight threads,
 and it applies the release bars at both levels (``SIGNOFF_FLAGS`` is
 ``--release`` by default now). It came in four steps on the one build
@@ -290,3 +291,127 @@ view), as in the third run, and nothing here checks those further.
 The routed cluster is pictured in ``doc/pictures/hisq_cluster_final.png``,
 drawn by ``make cluster-picture-final`` from this layout.
 
+Fifth run, release 1.0, commit 7282112
+--------------------------------------
+
+The fifth run is release 1.0. Commit 7282112 changes only the hand-off:
+the cluster's timing-view sessions also write each clock's mean arrival
+at the registers (``hisq_cluster_ss_clocks.rpt``,
+``hisq_cluster_ff_clocks.rpt``), and the hand-off check counts the port
+budgets from that mean, as the specification does (*HISQ cluster
+interface*, Port timing), printing the fourth run's reading at the worse
+end of the arrivals for information only. The run was ``make signoff
+CPUS=0-7 THREADS=8`` in a fresh clone at 7282112, with an empty build
+folder and an empty home, in one step. It took 192.5 minutes, longer
+than the fourth run's steps together, because for its first 35 minutes
+a CI run shared the machine (on cores 8 to 14), and for 70 minutes of
+the cluster's sign-off a partial sign-off run with ``--record`` did
+(below). Its exit status was 0.
+
+::
+
+    SIGNOFF PASS hisq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hisq_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels' final DEFs and the cluster's final netlist are
+byte-identical to those of a development build at 7282112 (``make
+handoff``), and every sign-off figure below equals the fourth run's:
+the layouts did not change.
+
+Excerpt of the cluster's sign-off at the release bars (seconds are
+cumulative)::
+
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  placement    4 of 4 items passed, 122 s
+    PASS  equiv        6 of 6 items passed, 866 s
+    PASS  lvs          7 of 7 items passed, 896 s
+    PASS  bench        16 of 16 items passed, 1153 s
+    PASS  power        4 of 4 items passed, 1661 s
+    PASS  slack        36 of 36 items passed, 1688 s
+    PASS  ir           2 of 2 items passed, 2240 s
+    PASS  routing      6 of 6 items passed, 3066 s
+    PASS  gatesim      24 of 24 items passed, 4310 s
+    PASS  clocks       16 of 16 items passed, 4830 s
+    PASS  sdc          21 of 21 items passed, 4833 s
+    PASS  mutants      2 of 2 items passed, 6798 s
+    PASS  drc          3 of 3 items passed, 7760 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+
+==================================  =========================  =========================
+figure                              ``hisq_tile``              ``hisq_cluster``
+==================================  =========================  =========================
+setup slack at SS                   +25.1 ps                   +19.1 ps
+hold slack at FF                    +9.2 ps                    +7.3 ps
+clock latency at SS                 267 ps                     486 ps
+clock skew / port skew              8.3 / 3.7 ps               71.1 / 49.1 ps
+clock slew at TT                    26.3 ps                    52.2 ps
+static drop                         0.42% (2.96 mV)            0.96% (6.75 mV)
+utilization                         62.8%                      66.2%
+line / branch coverage              100 / 100%                 99.3 / 98.8%
+mutants caught, all / control       30 of 30 / 19 of 20        27 of 30 / 19 of 20
+workload power (estimate)           5.25 mW                    162.5 mW
+DRC, LVS                            clean                      clean
+==================================  =========================  =========================
+
+The release checks gave:
+
+==================================  =========================  =========================
+figure                              ``hisq_tile``              ``hisq_cluster``
+==================================  =========================  =========================
+standard cells against ceiling      17,078 of 34,200           50,742 of 101,400
+RVT / LVT / SLVT before recovery    75.5 / 19.5 / 5.0%         79.5 / 9.0 / 11.5%
+RVT / LVT / SLVT after recovery     92.0 / 5.9 / 2.1%          90.9 / 3.4 / 5.8%
+leakage at TT, before / after       11.04 / 5.80 uW            0.180 / 0.096 mW
+leakage at TT with macros           --                         2.85 / 2.72 mW (estimate)
+scan chains shifted                 2 (2,364 flops)            17 (34,256 flops, tiles'
+                                                               included)
+flat timing, func                   --                         setup +10.3 ps at SS,
+                                                               hold +8.4 ps at FF
+flat timing, shift                  --                         hold +23.7 ps at SS,
+                                                               +8.4 ps at FF
+four-state simulation               --                         registers, workload,
+                                                               core_reset, cfg_reset pass
+internal monitors                   --                         pass, outer pass at most
+                                                               16 cycles (11 runs)
+hand-off check, at the mean         --                         setup +58.0 ps at SS (link
+                                                               inputs), hold +30.3 ps at
+                                                               FF (register port inputs)
+hand-off check fault run            --                         each of 9 broken copies
+                                                               fails with its message
+==================================  =========================  =========================
+
+The hand-off check's lines of the clocks::
+
+    handoff_check: clk reaches the cluster's registers 428.2 to 519.2 ps after its pin at SS, mean 460.5 ps
+    handoff_check: cfg_clk reaches the cluster's registers 134.6 to 151.2 ps after its pin at SS, mean 143.9 ps
+    handoff_check: pass at SS
+    handoff_check: clk reaches the cluster's registers 241.4 to 300.8 ps after its pin at FF, mean 259.3 ps
+    handoff_check: cfg_clk reaches the cluster's registers 75.2 to 85.3 ps after its pin at FF, mean 80.9 ps
+    handoff_check: pass at FF
+
+The arrivals are those of the views, written without a driver at the
+clock pins; the sign-off's latency (486 ps at SS) counts the
+specification's BUFx2_ASAP7_75t_R at the pin. At the worse end of the
+arrivals, which the check prints for information, the link inputs have
+-0.7 ps of setup at SS (the fourth run's check, with the driver, read
+-2.7 ps); at the mean they have +58.0 ps. Every group's slack in both
+readings is in the integration notes, *Figures*.
+
+Record
+~~~~~~
+
+While the cluster's sign-off ran, a partial sign-off run on the same
+build folder (another clone at 7282112, cores 8 to 14, ``signoff run
+signoff/hisq_cluster.toml -j 4 --record --only
+placement,routing,parasitics,slack,constrained,exceptions,power``, 70
+minutes) wrote twelve of the cluster's figures to ``runs/signoff.csv``.
+Against the figures recorded before, on the layout of d5b1852, only two
+moved: setup slack 0.015151 to 0.019095 ns and power 161.968 to
+162.541 mW. The release's record check had compared against the older
+figures and passed (16 of 16).
+
+::
+
+    SIGNOFF PARTIAL hisq_cluster (not signed off): 7 passed; not applicable: record; not run: lock, design, ...

@@ -179,3 +179,23 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um, 66.2%
      - 92c5225, ``make tile-signoff``, ``make cluster-signoff release-checks``
+   * - `release_5 <release.rst>`_
+     - both
+     - GDS, whole sign-off of both levels at the release bars and every release check, the hand-off check counted from the mean arrival: all pass (release 1.0)
+     - +19.1 ps (flat +10.3 ps)
+     - 0
+     - +7.3 ps at FF (flat +8.4 ps)
+     - 0
+     - 0
+     - die 416.88 x 297.00 um, 66.2%
+     - 7282112, ``make signoff CPUS=0-7 THREADS=8``
+   * - `release_5 record <release.rst>`_
+     - hisq_cluster
+     - partial sign-off with ``--record`` on the release layout: twelve figures written to runs/signoff.csv
+     - +19.1 ps
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um
+     - 7282112, ``signoff run signoff/hisq_cluster.toml -j 4 --record --only placement,routing,parasitics,slack,constrained,exceptions,power``

@@ -20,28 +20,30 @@ run is [runs/release.rst](runs/release.rst).
 
 ## Status
 
-Release 1.0 is commit 92c5225. The RTL is frozen at commit b79212d;
+Release 1.0 is commit 7282112. The RTL is frozen at commit b79212d;
 from there on an RTL change needs a reason from a report, a review or a
-failing test, and CI measures coverage.
+failing test, and CI measures coverage. An earlier release candidate,
+commit 92c5225, passed both sign-offs but failed the project's hand-off
+check, which read the port budgets from the latest clock arrival of the
+cluster's registers instead of the mean that the specification counts
+them from. Commit 7282112 delivers each clock's mean arrival beside the
+timing views and counts the check from it; the layouts are the same.
 
 The release run, recorded in [runs/release.rst](runs/release.rst), built
 both levels from RTL to GDS in a fresh clone with an empty build folder
-and an empty home, on eight cores with eight threads, and ran
-`signoff run --release` on each, the tile first. Both ended SIGNOFF
-PASS with the specification's limits and outline goals, with nothing on
-the sign-off's pending list. On the same databases the
-release checks passed the size checks, the Vt mix and leakage of both
-levels before and after recovery, scan shift through all 2 + 17 chains,
-flat timing across both levels at SS and FF in both modes, the
-four-state simulation, the internal monitors and the hand-off with its
-checksums. The hand-off check failed: with the chip's registers taken
-at the latest clock arrival of the cluster's registers, the link inputs
-miss setup at SS by 2.7 ps in the cluster's timing view (see *Open
-items*). Both levels are signed off at 850 MHz.
+and an empty home, on eight cores with eight threads, with `make
+signoff`, which ran `signoff run --release` on each, the tile first.
+Both ended SIGNOFF PASS with the specification's limits and outline
+goals, with nothing on the sign-off's pending list and no row in
+`tb/pending`. On the same databases the release checks passed the size
+checks, the Vt mix and leakage of both levels before and after
+recovery, scan shift through all 2 + 17 chains, flat timing across both
+levels at SS and FF in both modes, the four-state simulation, the
+internal monitors, the hand-off with its checksums and the hand-off
+check with its fault run. Both levels are signed off at 850 MHz.
 
-In the table, "release" stands for the release run at 92c5225 (`make
-tile-signoff`, then `make cluster-signoff release-checks`, see
-[runs/release.rst](runs/release.rst)).
+In the table, "release" stands for the release run at 7282112 (`make
+signoff CPUS=0-7 THREADS=8`, see [runs/release.rst](runs/release.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -72,7 +74,7 @@ tile-signoff`, then `make cluster-signoff release-checks`, see
 | cluster outline | goal 123,814 um2; 1.4:1, channels at most 10 um | 123,813 um2; 1.404:1, channels 9.72 and 9.99 um | release |
 | DRC and LVS, both levels | clean | clean | release |
 | workload power, cluster | reported | 162.5 mW (estimate) | release |
-| hand-off check, worst port slack of the cluster's Liberty model, SS setup / FF hold | 0 | -2.7 ps (link inputs, chip registers at the latest arrival; missed) / +24.0 ps | release, `make handoff-check` |
+| hand-off check, worst port slack of the cluster's Liberty model with the chip's registers at the mean arrival, SS setup / FF hold | 0 | +58.0 ps (link inputs) / +30.3 ps (register port inputs) | release, `make handoff-check` |
 
 Setup figures are at SS (0.63 V, 100 C) and hold at FF, from the
 sign-off's extracted parasitics with 5% on-chip variation and 35 ps of
@@ -120,17 +122,16 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 
 ## Open items
 
-- The hand-off check fails on the link inputs at SS (-2.7 ps). It takes
-  the chip's registers at the latest clock arrival of the cluster's
-  registers, which the SRAM clock branches of release 1.0 spread over
-  92.6 ps at SS (438.2 to 530.8 ps), and so reads the budgets more
-  strictly than the specification, which counts them from the mean
-  arrival. The cluster's sign-off, which counts from the mean, meets
-  every port budget. The check stays as it is and stands as a miss
-  until the timing view carries the mean or the spread is narrowed
-  (integration notes, *Figures*; row `handoff_check_link_inputs` in
-  `tb/pending`). The fault run of the check still fails on each broken
-  view, but the intact hand-off now fails as well.
+- The chip's clock tree must be balanced to the cluster's mean clock
+  arrival, which the hand-off gives beside the timing views
+  (`hisq_cluster_ss_clocks.rpt`, `hisq_cluster_ff_clocks.rpt`: clk
+  460.5 ps at SS and 259.3 ps at FF after the pin, undriven). The
+  Liberty views carry only the earliest and the latest arrival (428.2
+  to 519.2 ps at SS), which the SRAM clock branches spread over 91 ps;
+  a chip tree balanced to the latest arrival would leave the link
+  inputs 0.7 ps short of setup at SS (hand-off check, the reading at
+  the worse end, printed for information). The integration notes say
+  so (*Port timing*, *Figures*).
 - The SRAM and tile clock pins are within 20 ps of the registers' mean
   at SS and FF by 1.4 ps only (x3 at -18.6 ps). The branches are aimed
   on placement estimates, which misjudge the tree's branches by up to
@@ -142,10 +143,13 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
   specification, and monitors bound into the testbench show that they
   never arise in the twelve runs (verification plan, *Internal
   monitors* and *Mutants*); this is shown by runs, not proved.
-- The cluster's figures in `runs/signoff.csv` were recorded by a partial
-  sign-off run on a layout byte-identical to the release's, since
-  `--release` and `--record` can't be given together; `power_mw` keeps
-  the figure of the third release run (runs/release.rst).
+- The cluster's figures in `runs/signoff.csv` come from partial
+  sign-off runs with `--record`, since `--release` and `--record` can't
+  be given together. Twelve were written by a run of the placement,
+  routing, parasitics, slack, constraint, exception and power checks on
+  the release run's own layout (only setup slack and power changed);
+  the bench's cycle count and the synthesized cells stand from earlier
+  runs of the same RTL (runs/release.rst).
 - The cluster's timing models leave out the clock-crossing bounds,
   which are `set_max_delay` between clk and cfg_clk, and shift mode
   (integration notes, *Port timing*). A plain timing session of the
@@ -158,4 +162,5 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
   points of the tile and 103 of the cluster to 20,000 random cycles,
   and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
-- CI took 22.4 minutes on a clean clone at 1c0d902, over the aim of 20.
+- CI took 21.4 minutes (1,282 s) on the landing of 70d1253, over the aim
+  of 20.
