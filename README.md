@@ -131,7 +131,11 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
   a chip tree balanced to the latest arrival would leave the link
   inputs 0.7 ps short of setup at SS (hand-off check, the reading at
   the worse end, printed for information). The integration notes say
-  so (*Port timing*, *Figures*).
+  so (*Port timing*, *Figures*). The hand-off check takes the delivered
+  mean as given: it only requires it to lie between the view's earliest
+  and latest arrival, and nothing compares it with the sign-off's own
+  mean (486.3 ps at SS with the specification's driver at the pin,
+  25.8 ps above the undriven 460.5 ps).
 - The SRAM and tile clock pins are within 20 ps of the registers' mean
   at SS and FF by 1.4 ps only (x3 at -18.6 ps). The branches are aimed
   on placement estimates, which misjudge the tree's branches by up to
