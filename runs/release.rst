@@ -351,9 +351,15 @@ static drop                         0.42% (2.96 mV)            0.96% (6.75 mV)
 utilization                         62.8%                      66.2%
 line / branch coverage              100 / 100%                 99.3 / 98.8%
 mutants caught, all / control       30 of 30 / 19 of 20        27 of 30 / 19 of 20
+iteration cycles, bench workload    21,149                     21,149
 workload power (estimate)           5.25 mW                    162.5 mW
 DRC, LVS                            clean                      clean
 ==================================  =========================  =========================
+
+The cluster's clock report of the final stage
+(``build/cluster/reports/12_final/clock.rpt``) puts the 28 SRAM and
+tile clock pins at -18.6 to +16.0 ps from the registers' mean at SS and
+-12.0 to +8.2 ps at FF, within the 20 ps aimed at.
 
 The release checks gave:
 
