@@ -167,4 +167,6 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
   and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
 - CI took 21.4 minutes (1,282 s) on the landing of 70d1253, over the aim
-  of 20.
+  of 20. A clean-clone run of `.ci/run` on this machine at ef4e235 took
+  37.3 minutes (28 passed, 0 failed), its simulations and early
+  sign-offs slower than at that landing; the cause was not found.
