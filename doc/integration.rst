@@ -280,7 +280,8 @@ the earliest for the others), which is what a chip tree balanced to
 that end would leave; the check does not hold to that reading. ``make handoff-check-fault`` runs it on broken copies of the
 hand-off (``tests/cases/handoff_check/break.py``): a Liberty view
 without one pin, a missing view, a Liberty view cut off halfway, one
-output 1 ns late, constraints that source a file, a clocks report
+output 1 ns late, one output kept without its arcs, constraints that
+source a file, a clocks report
 without cfg_clk, one whose clk line does not read, one whose mean of
 clk lies 200 ps later than measured, and constraints without the input
 delays of link_data. Each must fail with its own

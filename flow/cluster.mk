@@ -250,12 +250,13 @@ handoff-check:
 	done
 
 # a timing view without one pin, a missing view, a timing view cut off halfway, one whose output is 1 ns
-# late, constraints that source a file, a clocks report without a clock, with a line that does not read
+# late, one with an output pin that has no arc, constraints that source a file, a clocks report without a clock, with a line that does not read
 # or with a mean outside the model's arrivals, and constraints without some input delays must each fail
 handoff-check-fault:
 	@rm -rf $(HANDOFF_CHECK_DIR)/faults && mkdir -p $(HANDOFF_CHECK_DIR)/faults
 	for case in pin:"FAIL cannot read hisq_cluster_ss.lib: .* pin red_sum_valid" missing:"FAIL missing view hisq_cluster/hisq_cluster_ff.lib" \
 	    truncated:"FAIL cannot read hisq_cluster_ss.lib" slow:"FAIL reduction_sum outputs: setup slack -[0-9.]+ ps at SS" \
+	    arcless:"FAIL reduction_sum: u_cluster/red_sum_valid has no setup arc in the model" \
 	    source:"FAIL hisq_cluster_func.sdc line 1 reads or names a file" \
 	    unclocked:"FAIL hisq_cluster_ss_clocks.rpt gives no mean arrival of cfg_clk" \
 	    garbled:"FAIL hisq_cluster_ss_clocks.rpt line [0-9]+ does not read: clk" \

@@ -287,17 +287,20 @@ proc worst {pins side} {
     list $worst $missing
 }
 
-# worst slack of every group and direction with the budgets applied as they stand
-proc group_slacks {} {
-    global groups check side corner
+# worst slack of every group and direction with the budgets applied as they stand; a pin without an arc
+# fails once, in the reading that the check holds to (whether an arc exists doesn't depend on the budgets)
+proc group_slacks {judge_arcs} {
+    global groups check side
     set slacks {}
     foreach {group inputs outputs clock input_budget output_budget} $groups {
         foreach direction {input output} ports [list $inputs $outputs] {
             if {![llength $ports]} continue
             set pins [get_pins [lmap port $ports { string cat u_cluster/ $port }]]
             lassign [worst $pins $side] slack missing
-            foreach pin $missing {
-                fail "$group: $pin has no $check arc in the model"
+            if {$judge_arcs} {
+                foreach pin $missing {
+                    fail "$group: $pin has no $check arc in the model"
+                }
             }
             if {$slack eq "" && [llength $missing]} {
                 set slack missing
@@ -314,7 +317,7 @@ foreach clock {clk cfg_clk} {
     dict set at_mean $clock [lrepeat 4 $mean($clock)]
 }
 apply_budgets $at_mean
-set slacks [group_slacks]
+set slacks [group_slacks 1]
 
 # For the integrator, a stricter reading that the check does not hold to: the chip's registers at the
 # end of the cluster's spread of arrivals that is worse for each check, as if the chip's tree were
@@ -325,7 +328,7 @@ foreach clock {clk cfg_clk} {
     dict set at_ends $clock [list $late $early $early $late]
 }
 apply_budgets $at_ends
-set end_slacks [group_slacks]
+set end_slacks [group_slacks 0]
 
 puts [format "%-18s %-9s %-8s %10s %14s %14s" group direction clock budget "$check at mean" "at worse end"]
 foreach {group inputs outputs clock input_budget output_budget} $groups {

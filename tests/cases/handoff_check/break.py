@@ -30,6 +30,7 @@ def later(match):
 # missing: no FF timing view
 # truncated: the SS timing view cut off halfway
 # slow: every arc of one output pin in the SS timing view 1 ns longer
+# arcless: one output pin of the SS timing view kept without its timing groups
 # source: the func constraints read a file of the sign-off's installation
 # undelayed: the func constraints without the input delays of link_data
 # unclocked: the SS clocks report without the line of cfg_clk
@@ -51,6 +52,21 @@ def main():
         start, end = pin_group(text, "red_sum_valid")
         text = text[:start] + text[end:]
         print(f"break: pin red_sum_valid taken out of {LIBERTY}")
+    elif fault == "arcless":
+        start, end = pin_group(text, "red_sum_valid")
+        group, kept, at = text[start:end], "", 0
+        while (found := group.find("timing()", at)) >= 0:
+            depth, stop = 0, group.index("{", found)
+            while True:
+                depth += {"{": 1, "}": -1}.get(group[stop], 0)
+                stop += 1
+                if depth == 0:
+                    break
+            kept, at = kept + group[at:found], stop
+        if not at:
+            sys.exit(f"break: pin red_sum_valid of {LIBERTY} has no timing group")
+        text = text[:start] + kept + group[at:] + text[end:]
+        print(f"break: timing groups of red_sum_valid taken out of {LIBERTY}")
     elif fault == "slow":
         start, end = pin_group(text, "red_sum_valid")
         text = text[:start] + re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*)(values\([^;]*\);)", later, text[start:end]) + text[end:]
