@@ -421,3 +421,17 @@ figures and passed (16 of 16).
 ::
 
     SIGNOFF PARTIAL hisq_cluster (not signed off): 7 passed; not applicable: record; not run: lock, design, ...
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+Commit f1e8c6c changes the hand-off check after release 1.0: in the
+released check, a pin without an arc would have failed twice, once in
+each reading, and no broken view reached that failure. It now fails
+once, in the reading at the mean, and a tenth broken view (an output of
+the SS view kept without its timing groups) fails with ``reduction_sum:
+u_cluster/red_sum_valid has no setup arc in the model``. On the
+development build at f1e8c6c, whose hand-off is the release's,
+``make handoff-check`` gave the release run's slacks line for line, and
+``make handoff-check-fault`` passed with all ten broken views. The
+release run was not repeated for it.

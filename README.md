@@ -41,6 +41,10 @@ recovery, scan shift through all 2 + 17 chains, flat timing across both
 levels at SS and FF in both modes, the four-state simulation, the
 internal monitors, the hand-off with its checksums and the hand-off
 check with its fault run. Both levels are signed off at 850 MHz.
+After the release, commit f1e8c6c made the hand-off check report a pin
+without an arc once instead of twice and added a broken view that
+reaches that failure; its slacks on the release's hand-off are
+unchanged (runs/release.rst, *After the release*).
 
 In the table, "release" stands for the release run at 7282112 (`make
 signoff CPUS=0-7 THREADS=8`, see [runs/release.rst](runs/release.rst)).
