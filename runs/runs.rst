@@ -199,3 +199,13 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um
      - 7282112, ``signoff run signoff/hisq_cluster.toml -j 4 --record --only placement,routing,parasitics,slack,constrained,exceptions,power``
+   * - `handoff_check_review <release.rst>`_
+     - hisq_cluster
+     - hand-off check and its fault run on the release's hand-off after the arc-failure change: pass, ten broken views each fail
+     - +58.0 ps (port budgets at the mean)
+     - 0
+     - +30.3 ps at FF (port budgets at the mean)
+     - --
+     - --
+     - --
+     - f1e8c6c, ``make handoff-check handoff-check-fault``
