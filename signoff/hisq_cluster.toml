@@ -1,6 +1,16 @@
 include = ["signoff/hisq_cluster.limits.toml", "signoff/hisq_cluster.bumps.toml"]
 design = "designs/hisq_cluster.json"
 
+# Time-outs. The constraint audit of each mode runs in one session at SS, on one thread, and searches
+# from every port once before and once after the path exceptions: 2,535 searches, each of which visits
+# all 34,650 timed endpoints, about one second apiece. It took 52.6 minutes (func) and 49.7 (shift) in
+# the release run of 7282112, against the default time-out of 60 minutes, and a clean rebuild on another
+# machine of this kind was stopped at 60 minutes, about three quarters of the way through its searches
+# (about 80 minutes in all). Four times every time-out gives the audit 240 minutes: three times the slowest run
+# seen, so that it finishes with at least twice its own time in hand. The tile's longest session takes
+# 10 minutes, and its configuration keeps the default.
+patience = 4
+
 [vars]
 tile = "build/tile"
 tile_views = "build/tile/views"
