@@ -169,7 +169,10 @@ reg_ack high. reg_ack is high for exactly one cycle, and for a read
 reg_rdata is valid in that cycle. In the cycle after reg_ack the host
 may drop reg_req or present the next request. Registers on the cfg side
 answer in two cycles; COMMAND and STATUS cross to the core and answer
-in about eight cfg_clk cycles. reg_ack is low from the third cfg_clk
+in about eight cfg_clk cycles. A request that the host holds through a
+configuration reset is taken again after it as a new access, with the
+registers at their reset values: a host that resets the port drops
+reg_req while cfg_rst_n is low. reg_ack is low from the third cfg_clk
 edge after either reset pin falls until that reset has ended as seen
 through its synchronizer on cfg_clk; an access that meets a core reset
 is held and completed after it.
@@ -203,17 +206,24 @@ operation  name    effect
 1          LOAD    takes 1,024 words of the field on halo_in
 2          STORE   sends the 1,024 words of the field on halo_out
 3          SOLVE   runs ITERATIONS CG iterations on x, r and p
-4 to 7     --      refused
+4          LIMIT   sets the running solve's iteration count to ITERATIONS
+5 to 7     --      refused
 =========  ======  =============================================================
 
+LIMIT is new in release 1.1; release 1.0 refuses operation 4 as it
+refuses 5 to 7.
+
 Fields: 0 x, 1 r, 2 p, 3 q, 4 t. LOAD and STORE with a field of 5 to 7
-are refused; RESUME and SOLVE ignore the field. A COMMAND
+are refused; RESUME, SOLVE and LIMIT ignore the field. A COMMAND
 write is acknowledged once the core has accepted or refused it. The core
-accepts a command when it is idle; a command that arrives while the core
-is busy, or that is refused for its code, sets REFUSED and has no other
-effect. When the core accepts a command it ends the drain, clears the
-core-side status bits 13 to 8, and copies MASS, DOT_POINT and
-ITERATIONS; changes to those registers act at the next accepted command.
+accepts RESUME, LOAD, STORE and SOLVE when it is idle, and LIMIT only
+while a SOLVE runs. A command that the core does not accept, whether
+for its code or because the core is busy or, for LIMIT, not solving,
+sets REFUSED and has no other effect. When the core accepts RESUME,
+LOAD, STORE or SOLVE it ends the drain, clears the core-side status bits
+13 to 8, and copies MASS, DOT_POINT and ITERATIONS; changes to those
+registers act at the next accepted command. When it accepts LIMIT it
+copies ITERATIONS alone (Iteration limit, below).
 
 STATUS:
 
@@ -240,6 +250,120 @@ STATUS read returns the core's state taken after the read was
 requested. After a configuration reset STATUS reads 0 in bits 15 and
 14; after a core reset, bit 15 is 1 and bit 1 is 1.
 
+Iteration limit
+~~~~~~~~~~~~~~~
+
+A CG solve ends on convergence, which only the host sees, so LIMIT lets
+the host end a running solve early, or extend it, without a core reset.
+
+- LIMIT is accepted only while a SOLVE runs: while BUSY is 1 and the
+  command that the core runs is a SOLVE. A SOLVE of ITERATIONS = 0 never
+  raises BUSY, so a LIMIT after it is refused. LIMIT copies
+  ITERATIONS into the solve's iteration count, the count ``C``, and
+  changes nothing else: DONE, the status bits, the drain and the copies
+  of MASS and DOT_POINT stay as they are.
+- LIMIT while the core is idle (the drain included), during a LOAD or a
+  STORE, or while ITERATIONS has not been written since the last
+  configuration reset, and every command other than LIMIT while a
+  command runs, are refused: REFUSED is set and nothing else changes.
+  A configuration reset returns ITERATIONS to 1, which no host means as
+  a count; the last condition keeps a LIMIT from taking it.
+- The solve ends at the end of the first iteration after which DONE,
+  counting that iteration, is at least ``C``. So, if DONE is below
+  ``C`` when the LIMIT acts, the solve ends at the end of the iteration
+  that brings DONE to ``C``; if DONE has already reached ``C`` (``C`` =
+  0 included), it ends at the end of the iteration in progress. A solve
+  ends only at the end of a whole iteration: x, r and p are those of
+  DONE whole iterations, and the cluster offers no red_sum after its last
+  iteration.
+- The core takes a LIMIT in one clk cycle, ``a``. The last cycle of an
+  iteration is the cycle at whose end DONE counts it. Whether an
+  iteration is the solve's last is decided with the count taken by the
+  end of the cycle two cycles before that iteration's last cycle: a
+  LIMIT acts on every iteration whose last cycle is ``a + 2`` or later,
+  and the count it takes is held from cycle ``a + 1``. An iteration
+  whose last cycle is ``a`` or ``a + 1`` ends as it would have without
+  the LIMIT, and the LIMIT acts from the next iteration.
+- If that iteration was the solve's last, the solve ends there as it
+  would have: the LIMIT is still accepted (REFUSED stays 0), and its
+  count stays in the core's copy until the next accepted command
+  replaces it. This includes a LIMIT taken in the same cycle as the
+  solve's own end. A LIMIT taken in the cycle after it, when BUSY has
+  fallen, is refused.
+- Of two LIMITs in one iteration, each replaces the count of the one
+  before: the last one taken two or more cycles before the iteration's
+  last cycle decides it.
+- STATUS shows a LIMIT only through BUSY and DONE. A STATUS read
+  requested after the LIMIT's acknowledge has BUSY 1 until the solve
+  ends, and DONE counts the whole iterations so far. REFUSED tells a
+  refused LIMIT: clear it at STATUS_CLEAR before the LIMIT and read it
+  after the acknowledge.
+- A core reset ends the solve; a LIMIT that meets it is held and
+  completed after the reset, when the core is idle, so it is refused
+  (REFUSED and CORE_RESET set).
+- A configuration reset during the LIMIT's register access loses the
+  access: the LIMIT either acted, with the ITERATIONS written before the
+  reset, or did not act at all. A request that the host holds through
+  the reset is taken again after it as a new access, and a LIMIT is then
+  refused, since ITERATIONS has not been written since the reset. A
+  configuration reset between the ITERATIONS write and the LIMIT makes
+  the LIMIT refused too. In every case the registers are at their reset
+  values afterwards: write ITERATIONS again and repeat the LIMIT. A
+  repeated LIMIT with the same count has the same effect, as long as the
+  solve runs.
+
+The clusters of a chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 clusters of a chip exchange two reductions each iteration, so no
+cluster can start the update pass of an iteration before every cluster
+has offered that iteration's ``p . q``. A cluster that ends its solve one
+iteration before the others leaves the reduction tree waiting for it.
+The host stops, or extends, every cluster at the same iteration as
+follows:
+
+1. clear REFUSED and CORE_RESET on every cluster (STATUS_CLEAR);
+2. read STATUS from every cluster: BUSY must be 1 everywhere; take
+   ``D``, the highest DONE read;
+3. choose the new count ``C``, at least ``D + 2`` and at most 65,535;
+   to extend a solve beyond its count ``K``, ``K`` too must be at least
+   ``D + 2`` (if it is not, let the solve end at ``K`` on every cluster
+   and start a new SOLVE);
+4. write ITERATIONS = ``C`` to every cluster, then COMMAND = LIMIT to
+   every cluster, so that the last LIMIT's reg_ack comes within the
+   window ``W = (min(C, K) - D - 1) x I`` clk cycles of the request of
+   the first STATUS read of step 2, less a margin, where ``I`` is the
+   shortest iteration: 20,952 cycles with the delivered three vector
+   multipliers (24.6 us at 850 MHz);
+5. read STATUS and ITERATIONS from every cluster. Each must show BUSY 1,
+   REFUSED 0, CORE_RESET 0, ITERATIONS = ``C`` and DONE at most
+   ``min(C, K) - 1``.
+
+If step 5 holds on every cluster, every cluster ends its solve at the
+end of iteration ``C``. The DONE condition proves that each LIMIT came in
+time, whatever the host's speed: the STATUS read is taken more than two
+cycles after the LIMIT was taken, and iteration ``min(C, K)`` had not
+ended then. The window of step 4 makes that likely. At the first read
+of step 2 every cluster is in iteration ``D + 1`` or an earlier one,
+since DONE only grows and every DONE read after it is at most ``D``. No
+cluster can end iteration ``D + 2``, nor any later one, until that whole
+iteration has run after the read, and the four passes of an iteration
+alone take ``12,760 + 1,024 x (ceil(18 / N) + max(2, ceil(6 / N)))``
+cycles with N vector multipliers (*HISQ normal-operator cluster*,
+Iteration and passes). With ``C = D + 2`` the window is one shortest
+iteration, and each extra iteration of ``C`` above it adds one. The
+accesses cross in six cfg_clk cycles (STATUS, COMMAND) or three (a
+register written on the cfg side), so the 48 accesses of steps 2 and 4,
+one after another, take about 1.5 us at 200 MHz.
+
+If step 5 fails on a cluster that still shows BUSY 1 and DONE at most
+``C - 1``, repeat steps 1 to 5 with the same ``C``: a repeated LIMIT with
+the same count changes nothing where the first one acted. Otherwise the
+clusters no longer end together: stop the solve with a core reset of
+every cluster. With ``C = D + 2`` the cluster whose DONE was ``D`` stops
+after two more iterations; one that was an iteration behind stops at the
+same time, after three.
+
 Resets at the ports
 -------------------
 
@@ -257,14 +381,25 @@ Where requests meet
 =============================================  =====================================================
 case                                           outcome
 =============================================  =====================================================
-COMMAND while a command runs                   refused, REFUSED set, the running command goes on
+COMMAND while a command runs                   refused, REFUSED set, the running command goes on,
+                                               except LIMIT during a SOLVE
+LIMIT while idle, loading or storing           refused, REFUSED set, nothing else changes
+LIMIT during a SOLVE                           accepted; only the solve's count changes
+LIMIT before an iteration's last two cycles    acts on that iteration
+LIMIT taken in an iteration's last two cycles  acts from the next iteration; none if it was the last
+LIMIT in the cycle of the solve's own end      accepted, no effect; the solve ends with its count
+two LIMITs in one iteration                    the later one's count, if taken in time
+LIMIT and a core reset                         held past the reset, then refused
+LIMIT and a configuration reset                lost, or acted with ITERATIONS as written before;
+                                               refused until ITERATIONS is written again
 register write during a solve                  acts at the next accepted command
 STATUS_CLEAR and a status event together       the event wins
 halo_in word outside a load or the hop passes  not taken (halo_in_ready low), except in the drain
 red_scalar offered before red_sum is taken     not taken (red_scalar_ready low)
 link word while no solve runs                  not taken, except in the drain
 core reset during a register access            access held and completed after the reset
-configuration reset during a register access   access lost; a repeated command is refused if busy
+configuration reset during a register access   access lost; a repeated command is refused if busy,
+                                               except LIMIT during a SOLVE
 gather and halo_out on one bank                gather first; halo_out takes a free bank
 end of a hop pass with halo_out words unsent   next pass held until the last one is taken
 read and write of one bank (vector passes)     never scheduled in one cycle

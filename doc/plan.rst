@@ -432,6 +432,17 @@ sequencer waits for the reduction handshakes. A load writes the 1,024
 words that arrive on halo_in into the chosen field in word order; a
 store reads the chosen field in word order and sends it on halo_out.
 
+A solve ends at the end of the first iteration after which DONE,
+counting that iteration, is at least the core's copy of ITERATIONS.
+The comparison ``iteration + 1 >= count`` is made in 17 bits a cycle
+ahead and registered, so an iteration's end is decided with the count
+taken by the end of the cycle two cycles before its last cycle. Release 1.0 compared for
+equality, which gives the same end for every count copied at the start
+of a solve. From release 1.1 the count may change while the solve runs
+(LIMIT, *HISQ cluster interface*, Iteration limit), and the comparison
+ends the solve at the end of the iteration in progress when the new
+count is at or below DONE.
+
 In the vector passes, word ``w`` of every operand is read in one cycle
 and written back a fixed number of cycles later. Reads take the first
 cycle of each site's slot of ``ceil(18 / N)`` (update) or
@@ -478,7 +489,30 @@ core takes a copy of MASS, DOT_POINT and ITERATIONS when it accepts a
 command and keeps it until the next accepted command; while the request
 is high the host can write no register, so the copy is stable. A command
 that arrives while the core is busy is refused and sets a sticky status
-bit, so commands are idempotent.
+bit, so commands are idempotent. From release 1.1 LIMIT is the
+exception: it is accepted while a SOLVE runs and replaces only the
+iteration count, and a repeated LIMIT with the same count is idempotent
+because its count is the same.
+
+From release 1.1 the core also accepts LIMIT, and only while a SOLVE
+runs: while the core is busy and its copy of the operation is SOLVE.
+LIMIT loads the copy of ITERATIONS alone, under a clock gate of its own,
+and starts no command: it does not pulse the command start, end the
+drain, clear the status bits or touch the other copies. The data
+crosses as every command's does, held under the request level. The
+copy is taken at most five clk edges after the request level rises (a
+sample that may be metastable, two synchronizer stages, the pending
+register and the copy: 5.9 ns at 850 MHz), and a configuration reset
+reaches the registers no earlier than two cfg_clk edges after that rise
+(10 ns at 200 MHz), since the request level is high for a cycle before
+the reset drops it and the registers are reset a cycle after that. The
+copy is therefore stable while five clk periods are shorter than two
+cfg_clk periods; the same holds for the copies of every command. A
+configuration reset returns ITERATIONS to 1; until the host writes
+ITERATIONS again the cfg side passes a LIMIT to the core as an operation
+that the core refuses, so that a LIMIT never takes the reset value for
+a count (one flop on cfg_clk, cleared by the configuration reset and
+set by an ITERATIONS write).
 
 Clocks, resets and modes
 ------------------------
@@ -519,8 +553,10 @@ repeats the request.
 
 A configuration reset alone returns the registers to their reset values
 and drops the cfg side of the handshake; the core finishes any command
-with the copy it took. A register access in flight is lost, and a
-command repeated after the reset is refused if the core is still busy.
+with the copy it took, unless a LIMIT replaces the count of a solve. A
+register access in flight is lost, and a command repeated after the
+reset is refused if the core is still busy, except a LIMIT during a
+SOLVE, which is refused until ITERATIONS is written again.
 
 ``rst_n`` must be held low for at least 32 clk cycles. The cfg side must
 sample it low at least twice in a row past a metastable sample, which
