@@ -180,6 +180,7 @@ tile-equiv: $(TILE_DIR)/6_place.odb
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_DIR)/6_place.v,$(TILE_DIR)/synth/stages,$(TILE_DIR)/equiv,$(TILE_LIBERTY))
 include flow/cluster.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # the picture in the README, of the placed cluster
 cluster-picture: $(CLUSTER_DIR)/6_place.odb $(TILE_VIEWS)/$(TILE).lef
