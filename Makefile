@@ -181,6 +181,7 @@ tile-equiv: $(TILE_DIR)/6_place.odb
 include flow/cluster.mk
 include flow/checks.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # the picture in the README, of the placed cluster
 cluster-picture: $(CLUSTER_DIR)/6_place.odb $(TILE_VIEWS)/$(TILE).lef
