@@ -24,9 +24,8 @@ $(ECO_SRC)/.applied: $(ECO_DIR)/stamps/sources
 
 eco-sources: $(ECO_SRC)/.applied
 
-# the patches apply to the released sources, and leave those untouched
-eco-sources-check: eco-sources
-	git diff --quiet -- rtl tb model constraints flow scripts || { echo "eco: the released sources are edited"; exit 1; }
+# the patches apply to the released sources, and those are as released (eco/checks.mk)
+eco-sources-check: eco-sources release-sources-check
 
 # Synthesis of the patched RTL with the release's script and settings; files.synth of the ECO's sign-off.
 # The tile is a cell of its Liberty view, as in the release.
@@ -123,3 +122,120 @@ ECO_RELEASE_FILES := $(ECO_START).odb $(TILE_GDS) $(TILE_VIEWS)/$(TILE).lef $(TI
 	$(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib
 eco-from-release:
 	$(MAKE) $(addprefix -o ,$(ECO_RELEASE_FILES)) eco-gds
+
+# Release 1.1: release 1.0's checks on the ECO's final database, each through the release's own target and
+# macros with the ECO's files named, writing under $(ECO_DIR); the tile is release 1.0's throughout.
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_SIM_DIR := $(ECO_DIR)/sim
+ECO_HANDOFF := $(ECO_DIR)/handoff
+
+# ECO_FROM_RELEASE=1 takes release 1.0's files as they stand in every make call below, as eco-from-release
+# does, for a release build whose stamps hold other THREADS.
+ECO_CHECK_RELEASE_FILES := $(ECO_RELEASE_FILES) $(CLUSTER_DIR)/10_eco.odb $(TILE_DIR)/12_final.odb $(TILE_DIR)/10_eco.odb \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/12_final_$(corner).spef)
+eco_as_built = $(if $(ECO_FROM_RELEASE),$(addprefix -o ,$(ECO_CHECK_RELEASE_FILES)))
+
+.PHONY: release-1.1 eco-signoff eco-release-checks eco-size eco-vt-mix eco-scan-shift eco-scan-shift-fault \
+	eco-flat-timing eco-bench-four-state eco-views eco-handoff eco-handoff-check eco-handoff-check-fault
+
+# whole sign-off, on four cores as the release cluster's
+eco-signoff:
+	$(MAKE) $(eco_as_built) $(ECO_GDS)
+	$(PIN) signoff run signoff/$(CLUSTER)_$(ECO).toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CLUSTER)_$(ECO)
+
+eco-size:
+	$(MAKE) $(eco_as_built) $(ECO_NETLIST)
+	$(SIZE_CHECK) --name $(CLUSTER) --netlist $(ECO_NETLIST) --limits signoff/$(CLUSTER).limits.toml
+
+# The ECO runs no leakage recovery of its own, so the state before recovery is the release's (10_eco of both
+# levels, as release 1.0 reports it). The ECO's start, the release cluster's final database, is reported
+# beside it without judging, to show what the ECO's own cells change.
+eco-vt-mix:
+	$(MAKE) $(eco_as_built) cluster-vt-mix TILE_VT_DESIGN=$(TILE_DIR)/12_final.def TILE_VT_BEFORE=$(TILE_DIR)/10_eco.def \
+	    CLUSTER_VT_DESIGN=$(ECO_DIR)/final.def CLUSTER_VT_BEFORE=$(CLUSTER_DIR)/10_eco.def CHECKS_DIR=$(ECO_CHECKS)
+	$(call vt-mix,$(ECO_START).def,$(ECO_CHECKS)/cluster/vt_mix_start.rpt,$(call cluster_macros,$(ECO_CHECKS)/tile/vt_mix.rpt) VT_REPORT_ONLY=1)
+
+# every chain of the ECO's netlist with the release tile's
+eco-scan-shift:
+	$(MAKE) $(eco_as_built) cluster-scan-shift CLUSTER_SCAN_NETLIST=$(ECO_DIR)/final.v TILE_SCAN_NETLIST=$(TILE_DIR)/12_final.v \
+	    CHECKS_DIR=$(ECO_CHECKS)
+
+# a chain of the ECO's netlist cut halfway fails the trace, and a clock gate without its test enable fails the shift
+eco_scan_faults := $(ECO_CHECKS)/cluster/scan_faults
+eco-scan-shift-fault:
+	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb
+	@rm -rf $(eco_scan_faults) && mkdir -p $(eco_scan_faults)
+	for case in cut:"^FAIL chain [0-9]+ stops after" gate:"^FAIL chain [0-9]+: .* [1-9][0-9]* wrong"; do \
+	    name=$${case%%:*}; \
+	    python3 tests/cases/scan_shift/break.py $$name $(ECO_DIR)/final.v $(eco_scan_faults)/$$name.v || exit 1; \
+	    ! $(SCAN_SHIFT) --top $(CLUSTER) --netlist $(eco_scan_faults)/$$name.v --netlist $(TILE_DIR)/12_final.v \
+	        --models $(cluster_models) --out $(eco_scan_faults)/$$name > $(eco_scan_faults)/$$name.log 2>&1 || exit 1; \
+	    grep -E "$${case#*:}" $(eco_scan_faults)/$$name.log || exit 1; \
+	done
+
+# with the parasitics that the ECO's final step writes, as the release's finish stage writes its own
+eco-flat-timing:
+	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb cluster-flat-timing FLAT_CLUSTER_NETLIST=$(ECO_DIR)/final.v \
+	    FLAT_CLUSTER_SPEF=$(ECO_DIR)/final.spef FLAT_DIR=$(ECO_CHECKS)/flat_timing
+
+# the release's four-state runs on the patched RTL and bench, whose file list is made as the release's is
+eco-bench-four-state: eco-sources
+	@mkdir -p $(ECO_SIM_DIR)
+	printf '%s\n' $(call design_files,$(ECO_DESIGN)) $(BENCH_CELL_MODEL) > $(ECO_SIM_DIR)/files.f
+	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/models.f $(ECO_SRC)/tb/run.f >> $(ECO_SIM_DIR)/files.f
+	$(MAKE) -o $(ECO_SIM_DIR)/files.f bench-four-state SIM_DIR=$(ECO_SIM_DIR)
+
+# The release's parasitics and view scripts read the stage 12_final of their folder, so the ECO's final
+# database takes that name in a folder of its own: SPEF at each corner, then the views, one corner a session.
+ECO_CLUSTER := $(ECO_DIR)/cluster
+ECO_HANDOFF_VIEWS := $(patsubst $(CLUSTER_DIR)/%,$(ECO_CLUSTER)/%,$(CLUSTER_HANDOFF_VIEWS))
+eco-views:
+	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb
+	@mkdir -p $(ECO_CLUSTER)
+	ln -sfn ../final.odb $(ECO_CLUSTER)/12_final.odb
+	$(MAKE) -o $(ECO_CLUSTER)/12_final.odb cluster-views CLUSTER_DIR=$(ECO_CLUSTER)
+
+# as make handoff gathers it, with the ECO cluster in place of the release's
+eco-handoff:
+	$(MAKE) eco-views
+	$(MAKE) eco-vt-mix
+	$(MAKE) $(eco_as_built) $(ECO_GDS) $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/12_final_$(corner).spef)
+	@rm -rf $(ECO_HANDOFF) && mkdir -p $(ECO_HANDOFF)/$(CLUSTER) $(ECO_HANDOFF)/$(TILE)
+	cp $(ECO_HANDOFF_VIEWS) $(ECO_GDS) $(ECO_HANDOFF)/$(CLUSTER)/
+	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/$(CLUSTER)/$(CLUSTER).v
+	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
+	    $(TILE_GDS) $(ECO_HANDOFF)/$(TILE)/
+	cp $(TILE_DIR)/12_final.v $(ECO_HANDOFF)/$(TILE)/$(TILE).v
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(ECO_CLUSTER)/12_final_$$corner.spef $(ECO_HANDOFF)/$(CLUSTER)/$(CLUSTER)_$$corner.spef && \
+	    cp $(TILE_DIR)/12_final_$$corner.spef $(ECO_HANDOFF)/$(TILE)/$(TILE)_$$corner.spef || exit 1; \
+	done
+	cp $(ECO_CHECKS)/cluster/vt_mix.rpt $(ECO_CHECKS)/cluster/vt_mix_before.rpt $(ECO_HANDOFF)/$(CLUSTER)/
+	cp $(ECO_CHECKS)/tile/vt_mix.rpt $(ECO_CHECKS)/tile/vt_mix_before.rpt $(ECO_HANDOFF)/$(TILE)/
+	cd $(ECO_HANDOFF) && sha256sum */* > SHA256SUMS && cat SHA256SUMS
+
+eco-handoff-check:
+	$(MAKE) handoff-check HANDOFF_DIR=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_CHECKS)
+
+eco-handoff-check-fault:
+	$(MAKE) handoff-check-fault HANDOFF_DIR=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_CHECKS)
+
+eco-release-checks:
+	$(MAKE) eco-size
+	$(MAKE) eco-vt-mix
+	$(MAKE) eco-scan-shift
+	$(MAKE) eco-flat-timing
+	$(MAKE) eco-bench-four-state
+	$(MAKE) eco-handoff
+	$(MAKE) eco-handoff-check
+	$(MAKE) eco-handoff-check-fault
+
+# Release 1.1 from a clean checkout: release 1.0's tile with its whole sign-off, which the ECO's sign-off reads
+# as its level, and its cluster to GDS, as make signoff builds them; then the ECO, its whole sign-off and checks.
+release-1.1:
+	$(MAKE) tile-signoff
+	$(MAKE) cluster-gds
+	$(MAKE) eco-gds
+	$(MAKE) eco-sources-check
+	$(MAKE) eco-signoff
+	$(MAKE) eco-release-checks
