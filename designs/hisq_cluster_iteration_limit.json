@@ -81,15 +81,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=tag_error",
-      "+test=halo_ahead",
-      "+test=limit_lower",
-      "+test=limit_at_done",
-      "+test=limit_raise",
-      "+test=limit_refused",
-      "+test=limit_timing",
-      "+test=limit_twice",
-      "+test=limit_resets",
-      "+test=limit_last_sum"
+      "+test=halo_ahead"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,3 +25,21 @@ release-sources-check-fault:
 # the patched cluster's bench, coverage and mutants by the sign-off command
 eco-bench: eco-sources
 	$(PIN) signoff run signoff/$(CLUSTER)_$(ECO).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco
+
+# the patched model's own tests
+.PHONY: eco-model-test
+eco-model-test: eco-sources
+	cd $(ECO_SRC) && python3 -m unittest discover -s model
+
+# The released cluster's bench and coverage without its mutants: its sources are checked as released
+# (release-sources-check), and its mutants ran in release 1.0.1's sign-off; the ECO cluster's bench runs them.
+.PHONY: bench-cluster-release
+bench-cluster-release:
+	$(PIN) signoff run signoff/$(CLUSTER).toml --only lock,design,bench,coverage --out build/signoff_bench_cluster
+
+# The LIMIT runs, which the ECO's sign-off takes as a second bench that does not count at a release,
+# in the simulator in four states, as release checks and in CI.
+ECO_LIMIT_RUNS := limit_lower limit_at_done limit_raise limit_refused limit_timing limit_twice limit_resets limit_last_sum
+.PHONY: eco-bench-limit
+eco-bench-limit: eco-sources
+	$(MAKE) eco-bench-four-state BENCH_RUNS_FOUR_STATE="$(ECO_LIMIT_RUNS)"

@@ -226,6 +226,7 @@ eco-release-checks:
 	$(MAKE) eco-scan-shift
 	$(MAKE) eco-flat-timing
 	$(MAKE) eco-bench-four-state
+	$(MAKE) eco-bench-limit
 	$(MAKE) eco-handoff
 	$(MAKE) eco-handoff-check
 	$(MAKE) eco-handoff-check-fault

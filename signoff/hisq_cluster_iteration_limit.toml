@@ -22,6 +22,14 @@ synth = "build/eco/iteration_limit/synth/hisq_cluster.v"
 def = "build/eco/iteration_limit/final.def"
 gds = "build/eco/iteration_limit/hisq_cluster.gds"
 
+# The LIMIT runs (HISQ cluster interface, Iteration limit) as a second bench of the same top: the sign-off
+# bench takes at most twelve runs, and the twelve of release 1.0 stay as they are. They count for coverage
+# and mutants, but not at a release, so make eco-bench-limit also runs them in the simulator on their own.
+[[extra_bench]]
+top = "hisq_cluster_tb"
+files = ["build/eco/iteration_limit/src/tb/hisq_tb_pkg.sv", "build/eco/iteration_limit/src/tb/hisq_register_host.sv", "build/eco/iteration_limit/src/tb/hisq_link_source.sv", "build/eco/iteration_limit/src/tb/hisq_halo_agent.sv", "build/eco/iteration_limit/src/tb/hisq_reduction_agent.sv", "build/eco/iteration_limit/src/tb/hisq_cluster_tb.sv"]
+plusargs = ["+test=limit_lower", "+test=limit_at_done", "+test=limit_raise", "+test=limit_refused", "+test=limit_timing", "+test=limit_twice", "+test=limit_resets", "+test=limit_last_sum"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hisq_cluster.sdc"]
