@@ -175,3 +175,82 @@ Second review
        signed; the range rules act only at renormalization.
      - Bench run ``+test=light_mass`` (p exponents -122 to -118, mass
        operand -138 to -134); model unit test of a mass hop below -128.
+
+Review of the iteration limit (release 1.1)
+-------------------------------------------
+
+COMMAND operation LIMIT (*HISQ cluster interface*, Iteration limit) was
+reviewed before the bench was written, by a reviewer who had no part in
+it and was given the requirements, the plan and the change (the
+specification's text and the RTL patch). The cycle-level cases were
+simulated on the patched register port and sequencer with a stub in
+place of the passes; the 16-cluster cases were reasoned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 8 30 35
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - ITERATIONS = 10 written, a configuration reset, then LIMIT: the
+       core takes the reset value 1 and the solve ends at the end of the
+       iteration in progress, with REFUSED 0; on a chip the other 15
+       clusters wait in the next reduction. A host that holds reg_req
+       through the reset gets the LIMIT twice, the second with 1.
+     - serious
+     - The cfg side keeps one flop, cleared by a configuration reset and
+       set by an ITERATIONS write; until it is set, a LIMIT crosses as an
+       operation that the core refuses, so REFUSED shows it. The
+       specification states that a held request is taken again after the
+       reset.
+     - Bench run ``+test=limit_resets`` (a configuration reset at each
+       cfg_clk edge of a LIMIT access, between the ITERATIONS write and
+       the LIMIT, and a request held through the reset); model unit
+       tests of the register port.
+   * - L2
+     - The host rule's last step read only REFUSED: a core reset after
+       the LIMIT's acknowledge, a configuration reset after REFUSED was
+       cleared, or a host slower than the window all left a cluster that
+       ends apart from the others with REFUSED 0.
+     - minor
+     - Step 2 requires BUSY 1; step 5 requires BUSY 1, REFUSED 0,
+       CORE_RESET 0, ITERATIONS = C and DONE at most min(C, K) - 1,
+       which proves that each LIMIT came in time; a failed step 5 has a
+       stated recovery.
+     - Model unit test of the chip-wide sequence (whenever step 5 holds,
+       every cluster ends at C); bench run ``+test=limit_resets``. The
+       16-cluster sequence itself is not simulated.
+   * - L3
+     - The window rested on 20,952 cycles an iteration, true only with
+       three vector multipliers (18,912 simulated with five); C had no
+       upper bound (65,536 is written as 0), and nothing said what to do
+       when the solve's count is below D + 2.
+     - minor
+     - The window is ``(min(C, K) - D - 1) x I`` with the shortest
+       iteration for N multipliers given; C at most 65,535; the action
+       when K < D + 2 is stated.
+     - Specification text only.
+   * - L4
+     - No run of the bench sent LIMIT during a solve: reverting the
+       comparison to equality, or dropping a term of the acceptance,
+       passed all twelve release runs.
+     - minor
+     - Eight LIMIT runs.
+     - Bench runs ``+test=limit_lower``, ``limit_at_done``,
+       ``limit_raise``, ``limit_refused``, ``limit_timing``,
+       ``limit_twice``, ``limit_resets``, ``limit_last_sum``; each fails
+       on release 1.0's RTL but ``limit_refused``.
+   * - L5
+     - Text left stale: the plan's Resets and Register port still said
+       that a repeated command is refused while busy; the copy's
+       stability before a configuration reset holds only while five clk
+       periods are shorter than two cfg_clk periods, which was not
+       written; the access count and the "two iterations" of the host
+       rule were inexact.
+     - wording
+     - Each sentence corrected, with the clock condition stated.
+     - Specification text only.
