@@ -435,3 +435,116 @@ development build at f1e8c6c, whose hand-off is the release's,
 ``make handoff-check`` gave the release run's slacks line for line, and
 ``make handoff-check-fault`` passed with all ten broken views. The
 release run was not repeated for it.
+
+Sixth run, release 1.0.1, commit f223212
+----------------------------------------
+
+Release 1.0 passed its release run on this machine, but a clean rebuild
+of it (``make signoff CPUS=0-7 THREADS=8`` in a fresh clone, on another
+machine of the same kind: 15 cores, 47 GB) did not pass the cluster's
+sign-off: the constraint audit of the func mode at SS was stopped at
+the sign-off's 60-minute time-out, and the four checks that read it
+(sdc, exceptions, clocks, constrained) and the record check failed. A
+time-out is a failure, so release 1.0 is not reproducible. The tile
+passed there with the release's figures.
+
+Why the audit takes so long
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off writes the audit once for each mode, at SS, in one session
+on one thread. In the fifth run both audits ran side by side, 28 minutes
+into the cluster's sign-off, beside the other checks of ``-j 4`` on the
+eight pinned cores: func took 3,155 s (52.6 minutes) and shift 2,983 s
+(49.7), against the 60-minute time-out. A run of the audit alone
+(``signoff run signoff/hisq_cluster.toml -j 4 --only sdc`` on the fifth
+run's build, cores 8 to 14, commit 7282112) took 52.7 and 49.9 minutes,
+so the other checks did not slow it. Its table, sampled every 20
+seconds, gives the phases of the func audit:
+
+================================================  ==========
+phase                                             minutes
+================================================  ==========
+read the design, data pins, SDC read back         4.8
+paths between each two clocks, before exceptions  1.9
+one search from each of 1,268 ports, before       19.1
+what each of the 7 path exceptions reaches        3.4
+one search from each of 1,267 ports, after        23.5
+registers at ports, timed endpoints               0.3
+================================================  ==========
+
+Four fifths of the time goes into 2,535 searches, one from each port
+before and one after the path exceptions. A profile of the session
+(``perf record`` at 200 Hz, 40 s in the port searches) puts it in
+visiting path ends: every search walks all 34,650 timed endpoints
+(the data and scan inputs of 15,344 flops, SRAM and tile pins), whatever
+the port reaches, at about one second a search. The cost is the number
+of ports, which the specification fixes, times the number of endpoints,
+which the scan flops double; nothing in the constraints adds to it.
+
+The clk to cfg_clk relation is not a cause. With the exceptions held
+back, the paths between the two clocks are timed as if related, and
+their periods (1.176 and 5.0 ns) have no common period within the
+timer's search, which writes STA-1010 a thousand times, until its
+message limit, in the first minutes. The cycle accounting behind those
+warnings took 0.3% of the samples of the clock-pair phase and none of
+the port searches.
+
+The fix
+~~~~~~~
+
+The project cannot shorten the audit without changing the design or its
+constraints, and neither is wrong. Commit f223212 gives the cluster's
+sign-off configuration ``patience = 4``, with its reason in a comment:
+every time-out of the cluster's sign-off is four times the default, 240
+minutes for the audit, three times the slowest audit seen (about 80
+minutes on the other machine, from how far its searches had come at the
+time-out), so that it finishes with at least twice its own time in hand.
+The tile keeps the default: its longest session took 10.2 minutes (a
+DRC window), its audits 4.5 and 5.6.
+
+The run
+~~~~~~~
+
+The sixth run is release 1.0.1: ``make signoff CPUS=0-7 THREADS=8`` in a
+fresh clone at f223212, with an empty build folder and an empty home,
+in one step, with nothing else on cores 0 to 7 (partial sign-off runs,
+bench runs and layout work of the ECO shared cores 8 to 14). It took
+219 minutes; its exit status was 0.
+
+::
+
+    SIGNOFF PASS hisq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hisq_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+In this run the cluster's audits started 1,593 s into its sign-off and
+took 3,716 s (func) and 4,043 s (shift), beside the other checks of
+``-j 4``; the time-out was 240 minutes. Both levels' final DEFs are
+byte-identical to the fifth run's, and every figure of both sign-off
+reports equals the fifth run's but the bench's simulation time (setup
++19.1 / hold +7.3 ps at the cluster, +25.1 / +9.2 ps at the tile). Every
+release check passed again (flat timing +10.3 ps setup at SS in func
+mode), with the hand-off check's fault run now holding the ten broken
+views of commit f1e8c6c.
+
+Time of each check group, from its first tool log to its last (seconds;
+groups overlap under ``-j 4``)::
+
+    group        hisq_tile  hisq_cluster
+    bench              486         1,188
+    coverage           382         1,175
+    mutants            975         7,445
+    gatesim            936         4,648
+    rtl                766         1,716
+    equiv               70            22
+    crossings          113           342
+    macros              --           688
+    grid                30           153
+    routing            206         5,233
+    power              981         2,049
+    ir                  36           874
+    drc                844         8,053
+    parasitics          14           119
+    timing             771         5,494
+
+A CI run (``.ci/run``) on a clean clone at f223212 was started but had
+not finished when this record was written; its time is not given here.

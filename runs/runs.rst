@@ -209,3 +209,23 @@ figure that the stage does not have yet.
      - --
      - --
      - f1e8c6c, ``make handoff-check handoff-check-fault``
+   * - `release_6 <release.rst>`_
+     - both levels
+     - release 1.0.1: SIGNOFF PASS at both levels and every release check, 219 minutes; DEFs byte-identical to release 1.0's
+     - +19.1 ps
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um
+     - f223212, ``make signoff CPUS=0-7 THREADS=8`` in a fresh clone
+   * - `audit_time <release.rst>`_
+     - hisq_cluster
+     - constraint audit alone, timed by phase: func 52.7 min, shift 49.9 min; 81% in one search per port
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 7282112, ``signoff run signoff/hisq_cluster.toml -j 4 --only sdc``

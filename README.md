@@ -20,6 +20,25 @@ run is [runs/release.rst](runs/release.rst).
 
 ## Status
 
+Release 1.0.1 is commit f223212: release 1.0's layouts and figures, with
+every time-out of the cluster's sign-off four times the default. Release
+1.0 (commit 7282112) passed its release run here, but a clean rebuild on
+another machine of this kind failed the cluster's sign-off: the
+constraint audit of each mode, which searches once from every port
+before and after the path exceptions over all 34,650 timed endpoints,
+takes 50 to 53 minutes here and was stopped there at the 60-minute
+time-out. Nothing in the constraints or the netlist adds to that time,
+and the clk to cfg_clk relation costs none of it (runs/release.rst,
+*Sixth run*). The release run of f223212 (`make signoff CPUS=0-7
+THREADS=8` in a fresh clone, 219 minutes) ended SIGNOFF PASS at both
+levels with every release check, its DEFs byte-identical to release
+1.0's.
+
+Release 1.1, a functional ECO on release 1.0 that adds COMMAND
+operation LIMIT (end or extend a running solve; *HISQ cluster
+interface*, Iteration limit), is built but not released: see *Release
+1.1* below.
+
 Release 1.0 is commit 7282112. The RTL is frozen at commit b79212d;
 from there on an RTL change needs a reason from a report, a review or a
 failing test, and CI measures coverage. An earlier release candidate,
@@ -124,7 +143,38 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 | `make bench-monitors`, `make bench-monitors-fault` | the twelve runs with the internal monitors bound in: outer-pass latency and the surviving mutants' conditions |
 | `python3 model/gen_cases.py` | the test cases under `tests/cases/`, from the model |
 
+## Release 1.1 (not yet released)
+
+The ECO is a patch in `eco/iteration_limit/` (RTL, bench, model),
+applied by `make eco-sources` to copies, and a script on release 1.0's
+routed cluster database (`eco/*.tcl`, `make eco-gds`); the release
+sources stay as released (`make release-sources-check`, in CI). The
+tile is release 1.0's. On the development build at 7d261e5 (`make
+eco-from-release CPUS=8-11 THREADS=4`) the ECO added 81 cells, removed
+28, moved none and rerouted 239 nets, within its goals (103, 101, 0,
+362); the base layers change, since the block has no spare cells. A
+whole sign-off of that database (`make eco-signoff CPUS=8-14 THREADS=4
+ECO_FROM_RELEASE=1`, before the LIMIT runs became a second bench) passed
+28 checks, setup +19.3 ps at SS and hold +7.3 ps at FF, and failed
+three: design (20 bench runs, at most 12: the LIMIT runs are now a
+second bench, and design then passed), levels (the tile's sign-off
+report came from another build folder) and record (no row yet for the
+ECO in runs/signoff.csv). The ECO's release checks passed on that
+database: scan shift through all 17 chains, flat timing +10.3 ps setup
+SS / +8.4 ps hold FF, four-state runs, Vt mix, hand-off check (+58.0 /
++30.0 ps). Not done: `make release-1.1` from a clean checkout, the
+record row, and the run record in runs/.
+
 ## Open items
+
+- Release 1.1 (above) is not released, and a CI run at f223212 has not
+  been timed to its end.
+- In the ECO database the new register `iterations_written` takes its
+  clock from an early cfg_clk leaf, 74 ps before the other cfg_clk
+  registers at SS; timing meets, but the delivered view's earliest
+  cfg_clk arrival drops (75.2 to 39.7 ps at FF).
+- The eight LIMIT runs do not count at a release in the sign-off (a
+  second bench); `make eco-bench-limit` runs them in four states.
 
 - The chip's clock tree must be balanced to the cluster's mean clock
   arrival, which the hand-off gives beside the timing views
@@ -170,7 +220,9 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
   points of the tile and 103 of the cluster to 20,000 random cycles,
   and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
-- CI took 21.4 minutes (1,282 s) on the landing of 70d1253, over the aim
-  of 20. A clean-clone run of `.ci/run` on this machine at ef4e235 took
-  37.3 minutes (28 passed, 0 failed), its simulations and early
-  sign-offs slower than at that landing; the cause was not found.
+- CI took 36.3 minutes (2,180 s) on the landing of 7282112 against the
+  aim of 20. Its checks run one after another; a version that runs them
+  in three lanes side by side was written but not yet seen to pass on a
+  clean clone, and the ECO's checks now add the patched cluster's bench
+  with its mutants (the released cluster's bench runs without its
+  mutants, since its sources are checked as released).
