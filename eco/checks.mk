@@ -43,3 +43,8 @@ ECO_LIMIT_RUNS := limit_lower limit_at_done limit_raise limit_refused limit_timi
 .PHONY: eco-bench-limit
 eco-bench-limit: eco-sources
 	$(MAKE) eco-bench-four-state BENCH_RUNS_FOUR_STATE="$(ECO_LIMIT_RUNS)"
+
+# the committed cases, the LIMIT case among them, against the patched generator
+.PHONY: eco-cases-check
+eco-cases-check: eco-sources
+	cd $(ECO_SRC) && python3 model/gen_cases.py --check

@@ -10,6 +10,7 @@ checks=(
     release-sources-check-fault
     eco-sources
     eco-model-test
+    eco-cases-check
     eco-bench-limit
     bench-cluster-release
     eco-bench
