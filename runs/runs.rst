@@ -229,3 +229,13 @@ figure that the stage does not have yet.
      - --
      - --
      - 7282112, ``signoff run signoff/hisq_cluster.toml -j 4 --only sdc``
+   * - eco_signoff_dev
+     - hisq_cluster_iteration_limit
+     - whole ECO sign-off on the development build: 28 passed; failed design (20 bench runs, at most 12), levels (tile report from another build folder), record (no row); not a release
+     - +19.3 ps
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um
+     - 7d261e5 with the bench patch of 3a46a67, ``make eco-signoff CPUS=8-14 THREADS=4 ECO_FROM_RELEASE=1``

@@ -67,6 +67,8 @@ unchanged (runs/release.rst, *After the release*).
 
 In the table, "release" stands for the release run at 7282112 (`make
 signoff CPUS=0-7 THREADS=8`, see [runs/release.rst](runs/release.rst)).
+The release run of 1.0.1 at f223212 gave the same figures, with
+byte-identical DEFs (runs/release.rst, *Sixth run*).
 
 | target | limit | measured | run |
 |---|---|---|---|
