@@ -48,3 +48,35 @@ eco-bench-limit: eco-sources
 .PHONY: eco-cases-check
 eco-cases-check: eco-sources
 	cd $(ECO_SRC) && python3 model/gen_cases.py --check
+
+# The patched bench's internal monitors, the limit monitor and the inactive-tile line among them, bound into
+# the twelve release runs and the eight LIMIT runs in four states; each run must pass and print every count.
+ECO_MONITOR_DIR := $(ECO_SIM_DIR)/monitors
+ECO_MONITOR_COUNTS := $(MONITOR_COUNTS) inactive_tile limit
+ECO_MONITOR_FILES = $$(grep -v binds $(ECO_SRC)/tb/monitors.f | sed 's|^|$(ECO_SRC)/|')
+
+# $(call eco-monitor-run,NAME,LOG)
+define eco-monitor-run
+	$(BENCH_SIM) -f $(ECO_SIM_DIR)/files.f $(ECO_MONITOR_FILES) $(ECO_SRC)/tb/hisq_monitor_binds.sv +test=$(1) \
+	    +period_ns=1.176 > $(2) 2>&1 || { tail -n 20 $(2); echo "monitors: $(1) failed in the simulator"; exit 1; }
+	grep -qx "BENCH PASS" $(2) && ! grep -q "BENCH FAIL" $(2) || { tail -n 20 $(2); echo "monitors: $(1) did not pass"; exit 1; }
+	$(foreach monitor,$(ECO_MONITOR_COUNTS),grep -q "^monitor $(monitor): " $(2) || { echo "monitors: $(1) printed no $(monitor) count"; exit 1; }$(newline))
+endef
+
+.PHONY: eco-bench-monitors eco-bench-monitors-fault
+eco-bench-monitors: eco-sources $(ECO_SIM_DIR)/files.f
+	@rm -rf $(ECO_MONITOR_DIR) && mkdir -p $(ECO_MONITOR_DIR)
+	$(foreach run,$(BENCH_RUNS) $(ECO_LIMIT_RUNS),$(call eco-monitor-run,$(run),$(ECO_MONITOR_DIR)/$(run).log)$(newline))
+	@grep -h "^monitor limit: " $(ECO_MONITOR_DIR)/*.log
+
+# A design that stays busy for a cycle after its last iteration must be reported by the limit monitor, and a
+# tile that is not active at a column other than 0 by the inactive-tile line (tests/cases/iteration_limit_monitor_faults).
+ECO_MONITOR_FAULTS := $(ECO_SIM_DIR)/monitor_faults
+eco-bench-monitors-fault: eco-sources $(ECO_SIM_DIR)/files.f
+	@rm -rf $(ECO_MONITOR_FAULTS) && mkdir -p $(ECO_MONITOR_FAULTS)
+	! $(BENCH_SIM) -f $(ECO_SIM_DIR)/files.f $(ECO_MONITOR_FILES) tests/cases/iteration_limit_monitor_faults/busy_after_last.sv \
+	    +test=workload +period_ns=1.176 > $(ECO_MONITOR_FAULTS)/busy_after_last.log 2>&1
+	grep -m 1 -E "limit monitor: iteration [0-9]+ ended in cycle [0-9]+ .* BUSY 1 after it" $(ECO_MONITOR_FAULTS)/busy_after_last.log
+	! $(BENCH_SIM) -f $(ECO_SIM_DIR)/files.f $(ECO_MONITOR_FILES) tests/cases/iteration_limit_monitor_faults/inactive_column.sv \
+	    +test=workload +period_ns=1.176 > $(ECO_MONITOR_FAULTS)/inactive_column.log 2>&1
+	grep -m 1 "mutant monitor: tile 6 not active at column 1 in an array advance" $(ECO_MONITOR_FAULTS)/inactive_column.log

@@ -178,11 +178,14 @@ eco-flat-timing:
 	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb cluster-flat-timing FLAT_CLUSTER_NETLIST=$(ECO_DIR)/final.v \
 	    FLAT_CLUSTER_SPEF=$(ECO_DIR)/final.spef FLAT_DIR=$(ECO_CHECKS)/flat_timing
 
-# the release's four-state runs on the patched RTL and bench, whose file list is made as the release's is
-eco-bench-four-state: eco-sources
+# the patched RTL and bench's file list for the simulator, made as the release's is
+$(ECO_SIM_DIR)/files.f: $(ECO_SRC)/.applied $(ECO_DESIGN)
 	@mkdir -p $(ECO_SIM_DIR)
-	printf '%s\n' $(call design_files,$(ECO_DESIGN)) $(BENCH_CELL_MODEL) > $(ECO_SIM_DIR)/files.f
-	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/models.f $(ECO_SRC)/tb/run.f >> $(ECO_SIM_DIR)/files.f
+	printf '%s\n' $(call design_files,$(ECO_DESIGN)) $(BENCH_CELL_MODEL) > $@
+	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/models.f $(ECO_SRC)/tb/run.f >> $@
+
+# the release's four-state runs on the patched RTL and bench
+eco-bench-four-state: eco-sources $(ECO_SIM_DIR)/files.f
 	$(MAKE) -o $(ECO_SIM_DIR)/files.f bench-four-state SIM_DIR=$(ECO_SIM_DIR)
 
 # The release's parasitics and view scripts read the stage 12_final of their folder, so the ECO's final
