@@ -379,3 +379,42 @@ core reset          input      +772.7 ps    +714.0 ps    no check     no check
 configuration       input      +1,092.9 ps  +1,085.6 ps  no check     no check
 reset
 ==================  =========  ===========  ===========  ===========  ===========
+
+Release 1.1: the iteration limit
+--------------------------------
+
+Release 1.1 is release 1.0's cluster with COMMAND operation LIMIT, which
+ends or extends a running solve (*HISQ cluster interface*, Iteration
+limit), made as an ECO on release 1.0's routed database. For the chip it
+changes the following; everything else above stands as written for
+release 1.0, the tile included.
+
+- The outline, pins, pin order, abstract obstructions, power grid and
+  bumps are release 1.0's; the sign-off's frozen check holds ports,
+  pins, pin order, outline and clock tree to the release database. The
+  block has no spare cells, so the ECO places new cells and changes the
+  base layers: take the GDS, netlist, parasitics and timing views of
+  release 1.1's hand-off (``make eco-handoff``, in
+  ``build/eco/iteration_limit/handoff/``), not release 1.0's.
+- The chip's host stops or extends the 16 clusters of a solve at the
+  same iteration by the rule of *HISQ cluster interface*, The clusters of
+  a chip: clear REFUSED and CORE_RESET on every cluster; read STATUS
+  from every cluster (BUSY 1 everywhere) and take the highest DONE,
+  ``D``; choose a count ``C`` of at least ``D + 2`` and at most 65,535
+  (to extend a solve beyond its count ``K``, ``K`` too must be at least
+  ``D + 2``); write ITERATIONS = ``C`` to every cluster and then
+  COMMAND = LIMIT to every cluster, within the window
+  ``W = (min(C, K) - D - 1) x I`` clk cycles of the first STATUS read,
+  less a margin, where ``I`` is 20,952 cycles (24.6 us at 850 MHz) with
+  the delivered three vector multipliers; then read STATUS and
+  ITERATIONS from every cluster, each of which must show BUSY 1, REFUSED
+  0, CORE_RESET 0, ITERATIONS = ``C`` and DONE at most ``min(C, K) - 1``.
+  If that holds everywhere, every cluster ends at the end of iteration
+  ``C``; if not, the interface gives the recovery. The 48 accesses of a
+  chip take about 1.5 us at 200 MHz on cfg_clk.
+- A configuration reset clears what makes LIMIT act: after one, LIMIT is
+  refused until ITERATIONS has been written again.
+- Scan chain 16 (cfg_clk) holds one more flop, 178 in all, the new
+  register that records the ITERATIONS write, and its scan output is no
+  longer inverted against its scan input (release 1.0: 177 flops,
+  inverted). The 16 chains on clk are unchanged.

@@ -599,3 +599,108 @@ On the sequencer without the wait for halo_out it fails at the end of
 the inner pass, where the start of the outer pass withdraws a halo_out
 word that was offered and not yet taken, and the outer pass's words then
 follow in place of inner words 5,031 to 5,119.
+
+Release 1.1: the iteration limit
+--------------------------------
+
+Release 1.1 adds COMMAND operation LIMIT (*HISQ cluster interface*,
+Iteration limit). The released bench, model and cases stay as they are;
+``eco/iteration_limit/tb.patch`` and ``eco/iteration_limit/model.patch``
+change copies of them, which ``make eco-sources`` writes under
+``build/eco/iteration_limit/src/``. Both patches were written from the
+changed specification and interface, apart from the RTL patch. The
+model gains the LIMIT operation, the iteration count that a running
+solve holds, and the fields after fewer iterations than a case's count
+(``expect_*`` files of ``tests/cases/iteration_limit``, which
+``make eco-cases-check`` compares with the patched generator), and unit
+tests of the register port and of the chip-wide sequence of the
+interface's host rule (``make eco-model-test``).
+
+The bench places each LIMIT by the clk cycle in which the core takes it,
+counted from the last cycle of an iteration. It reaches nothing inside
+the design for that: it holds an iteration's beta and answers it so that
+the iteration ends where the run needs it, with the latencies of the
+register port and of the sequencer that the plan gives (the request's
+crossing, the core's decision and the direction pass after beta). The
+twelve release runs pass unchanged on the patched RTL, and eight runs are
+added:
+
+==========================  =======================================================  ==========
+run                         checks                                                   review
+==========================  =======================================================  ==========
+``+test=limit_lower``       a LIMIT to 1 during iteration 1 of a solve of 3: the     L4
+                            solve ends after one iteration, x, r, p, q and t equal
+                            the model's after one iteration, DONE and BUSY as
+                            specified; MASS and DOT_POINT written during the solve
+                            do not reach it, and the status bits stay
+``+test=limit_at_done``     a LIMIT to 0 in iteration 2 (DONE 1): the iteration in   L4
+                            progress is the last
+``+test=limit_raise``       a solve of 1 raised to 2 by a LIMIT to the DONE read     L4
+                            plus 2
+``+test=limit_refused``     LIMIT refused in the drain, while idle, during a load    L4
+                            and during a store, and after a SOLVE of ITERATIONS 0:
+                            REFUSED set and nothing else changed
+``+test=limit_timing``      a LIMIT taken two cycles and one cycle before an         L4
+                            iteration's last cycle, in that cycle and in the cycle
+                            after the solve's end: the first extends the solve, the
+                            second acts on the iteration after, the third is
+                            accepted without effect, the fourth is refused
+``+test=limit_twice``       two LIMITs in one iteration (the later decides), and a   L4
+                            second one taken one cycle before the iteration's end
+                            (it does not act on that iteration)
+``+test=limit_resets``      a core reset at each cfg_clk edge of a LIMIT's access,   L1, L2
+                            a configuration reset at each edge of one, a
+                            configuration reset between the ITERATIONS write and
+                            the LIMIT, and a request held through the reset, which
+                            the port takes again and refuses
+``+test=limit_last_sum``    a LIMIT to 1 two cycles before iteration 1 ends, with    L4
+                            a link source and loopback that would serve a second
+                            iteration: the reduction agent fails the run if
+                            red_sum is offered after the last iteration
+==========================  =======================================================  ==========
+
+Each of these runs fails on release 1.0's RTL except ``limit_refused``,
+whose every LIMIT release 1.0 refuses too. The sign-off allows a bench
+twelve runs, so the ECO's sign-off configuration names the twelve release
+runs as its bench and the eight LIMIT runs as a second bench
+(``[[extra_bench]]``), which the sign-off runs and which counts for
+coverage and mutants, but not at a release. ``make eco-bench-limit`` runs the eight
+in four-state simulation, in CI and among the release checks.
+
+The patched bench also has a limit monitor (``tb/hisq_limit_monitor.sv``
+of the patched copy). At the end of every iteration it compares the
+iteration's end with the count that the core held two cycles before its
+last cycle, fails the run if BUSY does not fall after the solve's last
+iteration or falls before it, and reports every load of the count while
+busy with its distance to the next iteration's end. The mutant monitors
+gain an ``inactive_tile`` line for mutant 27 (below). ``make
+eco-bench-monitors`` binds the monitors into the twenty runs in
+four-state simulation and requires every count line, and ``make
+eco-bench-monitors-fault`` runs the workload with BUSY forced high for
+one cycle after its last iteration, and with one tile's column forced to
+1 for one array advance outside its sites
+(``tests/cases/iteration_limit_monitor_faults``); each must fail with its
+monitor's report. In ``make eco-bench-monitors`` at commit 7a4d38b
+(development build), every run passed
+and printed every count; the limit monitor placed the loads of the
+count in limit_timing at two cycles, one cycle and zero cycles before
+an iteration's last cycle, as the run intends, and the one in
+limit_twice at one cycle before, and no release run loaded the count.
+Both fault runs failed with their monitor's report.
+
+Mutants and coverage of the patched cluster, by the ECO's sign-off
+configuration with ``--only lock,design,bench,coverage,mutants`` on the
+development build before the LIMIT runs became a second bench (all
+twenty runs then stood in the bench): 26 of 30 mutants and 19 of 20
+control mutants caught, 99.3% of the lines and 99.0% of the branches.
+The bars are release 1.0's (85% and 70% of the mutants, 90% of lines and
+branches). Survivors 2, 4 and 25 are those of release 1.0 (*Mutants*);
+control survivor 101 is release 1.0's mutant 100 (``hop_pass`` stuck at
+1), renumbered by the patch. Each caught mutant was first caught by one
+of the twelve release runs (light_mass, registers, normalizer_corners or
+wide_exponents), so the count does not rest on the LIMIT runs. Mutant 27 is new to the draw: ``active[6]``
+of the sequencer stuck at 1 as the condition of a tile's column step.
+A tile that is not active holds column 0 in every array advance, before
+its offset and after its last site, so the step changes nothing that the
+ports show; the ``inactive_tile`` line fails a run in which a tile that
+is not active is at another column in an advance. It survives, listed.
