@@ -230,6 +230,8 @@ eco-release-checks:
 	$(MAKE) eco-flat-timing
 	$(MAKE) eco-bench-four-state
 	$(MAKE) eco-bench-limit
+	$(MAKE) eco-bench-monitors
+	$(MAKE) eco-bench-monitors-fault
 	$(MAKE) eco-handoff
 	$(MAKE) eco-handoff-check
 	$(MAKE) eco-handoff-check-fault
