@@ -144,6 +144,11 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 | `make bench-four-state`, `make bench-random-start` | the testbench in the simulator |
 | `make bench-monitors`, `make bench-monitors-fault` | the twelve runs with the internal monitors bound in: outer-pass latency and the surviving mutants' conditions |
 | `python3 model/gen_cases.py` | the test cases under `tests/cases/`, from the model |
+| `make release-1.1` | release 1.1: release 1.0's tile with its whole sign-off, its cluster to GDS, the ECO, the ECO's whole sign-off at the release bars and its release checks |
+| `make eco-sources`, `make eco-gds`, `make eco-signoff` | the patched copies of the RTL, bench, model and cases; the ECO from release 1.0's routed cluster to GDS; its whole sign-off |
+| `make eco-release-checks` | the ECO's size, Vt mix, scan shift, flat timing, four-state runs, LIMIT runs, monitors with their fault cases, hand-off and hand-off check |
+| `make eco-bench`, `make eco-bench-limit`, `make eco-bench-monitors`, `make eco-bench-monitors-fault` | the patched bench with coverage and mutants; the eight LIMIT runs in four states; the patched monitors in the twenty runs; their fault cases |
+| `make release-sources-check`, `make release-sources-check-fault` | the sources that build release 1.0.1 against their recorded SHA-256 sums; a changed copy must fail |
 
 ## Release 1.1 (not yet released)
 
