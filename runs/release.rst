@@ -546,5 +546,10 @@ groups overlap under ``-j 4``)::
     parasitics          14           119
     timing             771         5,494
 
-A CI run (``.ci/run``) on a clean clone at f223212 was started but had
-not finished when this record was written; its time is not given here.
+CI (``.ci/run``, which calls ``make ci``) on a clean clone at f223212,
+with an empty home, pinned to cores 0 to 7 (``CPUS=0-7``) while a
+partial sign-off of the ECO and bench runs used cores 8 to 14, passed
+all 28 checks in 2,389 s (39.8 minutes), one after another. The longest
+were the cluster's bench with coverage and mutants (530 s), the
+cluster's early sign-off (376 s), the random-start runs (277 s), the
+cluster's placement (263 s) and the tile's bench (204 s).

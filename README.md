@@ -32,7 +32,8 @@ and the clk to cfg_clk relation costs none of it (runs/release.rst,
 *Sixth run*). The release run of f223212 (`make signoff CPUS=0-7
 THREADS=8` in a fresh clone, 219 minutes) ended SIGNOFF PASS at both
 levels with every release check, its DEFs byte-identical to release
-1.0's.
+1.0's. CI on a clean clone at f223212 passed its 28 checks in 39.8
+minutes (runs/release.rst, *Sixth run*).
 
 Release 1.1, a functional ECO on release 1.0 that adds COMMAND
 operation LIMIT (end or extend a running solve; *HISQ cluster
@@ -174,8 +175,7 @@ record row, and the run record in runs/.
 
 ## Open items
 
-- Release 1.1 (above) is not released, and a CI run at f223212 has not
-  been timed to its end.
+- Release 1.1 (above) is not released.
 - In the ECO database the new register `iterations_written` takes its
   clock from an early cfg_clk leaf, 74 ps before the other cfg_clk
   registers at SS; timing meets, but the delivered view's earliest
