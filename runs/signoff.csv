@@ -13,6 +13,20 @@ hisq_cluster,setup_slack_ns,0.019095
 hisq_cluster,synth_cells,50742
 hisq_cluster,timed_endpoints,69140
 hisq_cluster,wire_length_um,1.32346e+06
+hisq_cluster_iteration_limit,bench_iteration_cycles,21149
+hisq_cluster_iteration_limit,cell_area_um2,15470.5
+hisq_cluster_iteration_limit,core_area_um2,122276
+hisq_cluster_iteration_limit,die_area_um2,123813
+hisq_cluster_iteration_limit,excepted_endpoints,510
+hisq_cluster_iteration_limit,exceptions,8
+hisq_cluster_iteration_limit,hold_slack_ns,0.00731
+hisq_cluster_iteration_limit,max_delays_ns,11.176
+hisq_cluster_iteration_limit,period_ns,1.176
+hisq_cluster_iteration_limit,power_mw,162.546
+hisq_cluster_iteration_limit,setup_slack_ns,0.019262
+hisq_cluster_iteration_limit,synth_cells,51376
+hisq_cluster_iteration_limit,timed_endpoints,69146
+hisq_cluster_iteration_limit,wire_length_um,1.32408e+06
 hisq_tile,bench_iteration_cycles,21149
 hisq_tile,cell_area_um2,2753.05
 hisq_tile,core_area_um2,4414.24
