@@ -132,7 +132,7 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 
 | command | result |
 |---|---|
-| `make ci` | model tests, the bench with coverage and mutants at both levels, four-state and random-start runs, the internal monitors and their fault runs, both levels through placement with their checks and size checks, early sign-off, equivalence |
+| `make ci` | in three lanes side by side: model tests and cases of the release and of the ECO, the release sources against their sums, the bench with coverage and mutants of the tile and of the ECO cluster, the released cluster's bench with coverage, the LIMIT runs, four-state and random-start runs, the internal monitors of both benches and their fault runs, both levels through placement with their checks and size checks, early sign-off, equivalence |
 | `make signoff` | both levels from RTL to GDS, the whole sign-off of each at the release bars (tile first), the release checks and the hand-off |
 | `make handoff` | `build/handoff/`: cluster GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC by mode, the tile's views, the Vt-mix reports and SHA256SUMS |
 | `make handoff-check`, `make handoff-check-fault` | the hand-off read as chip integration reads it, with the kit alone, and the cluster's Liberty timed against its port budgets; the fault run must fail on each bad view |
@@ -227,9 +227,16 @@ record row, and the run record in runs/.
   points of the tile and 103 of the cluster to 20,000 random cycles,
   and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
-- CI took 36.3 minutes (2,180 s) on the landing of 7282112 against the
-  aim of 20. Its checks run one after another; a version that runs them
-  in three lanes side by side was written but not yet seen to pass on a
-  clean clone, and the ECO's checks now add the patched cluster's bench
-  with its mutants (the released cluster's bench runs without its
-  mutants, since its sources are checked as released).
+- CI is over its aim of 20 minutes on eight cores. Run one check after
+  another on the default eight pinned cores, it took 36.3 minutes on the
+  landing of 7282112 and 39.8 minutes on a clean clone at f223212: most
+  checks are simulations and sign-off sessions of one thread, so most
+  cores idled, and the ECO's checks (the patched cluster's bench with
+  coverage and mutants, the LIMIT runs, the patched monitors) add about
+  ten minutes more. Since f02758e the checks run in three lanes side by
+  side, each on its share of the cores that CI may use. On a clean clone
+  at f02758e pinned to eight cores (`taskset -c 0-7 .ci/run`) all 37
+  checks passed in 1,695 s (28.3 minutes), the bench lane longest (the
+  ECO cluster's bench with its mutants, 1,474 s on three cores). A run on
+  all 15 cores of this machine has not been made; the lanes then get six,
+  four and five cores.
