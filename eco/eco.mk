@@ -245,3 +245,13 @@ release-1.1:
 	$(MAKE) eco-sources-check
 	$(MAKE) eco-signoff
 	$(MAKE) eco-release-checks
+
+# the picture of the ECO's cells in the README, from the ECO's final DEF
+.PHONY: eco-picture
+eco-picture:
+	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE=doc/pictures/$(CLUSTER)_eco.png \
+	    PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" PICTURE_CELLS="*$(ECO)_* *iterations_written* *iterations_gate*" \
+	    $(PIN) openroad -gui -no_init -exit eco/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/logs/picture.log; exit 1; }
+	grep "^picture: " $(ECO_DIR)/logs/picture.log
