@@ -553,3 +553,152 @@ all 28 checks in 2,389 s (39.8 minutes), one after another. The longest
 were the cluster's bench with coverage and mutants (530 s), the
 cluster's early sign-off (376 s), the random-start runs (277 s), the
 cluster's placement (263 s) and the tile's bench (204 s).
+
+Release 1.1, commit 645afec
+---------------------------
+
+Release 1.1 adds COMMAND operation LIMIT (*HISQ cluster interface*,
+Iteration limit) to release 1.0.1 as an ECO. The frozen sources stay as
+released (``make release-sources-check``: 137 files against their
+SHA-256 sums), the change is a patch in ``eco/iteration_limit/``, and
+the ECO's layout scripts (``eco/*.tcl``) start from release 1.0's routed
+cluster database as ``make`` rebuilds it. The tile is release 1.0's.
+
+The patch's difference
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL patch changes the register port's core side (LIMIT accepted
+only while a SOLVE runs, and the count copied then), its cfg side (a
+flop that a configuration reset clears and an ITERATIONS write sets;
+until it is set a LIMIT crosses as an operation that the core refuses)
+and the sequencer (an iteration is the last when DONE reaches the count
+or passes it, in 17 bits). The patched RTL is synthesized with the
+release's script and settings, and ``eco/cone_patch.py`` compares it with
+the release's netlists from the pins whose function the patch changes
+(``eco/iteration_limit/changes.txt``: four pins or pin groups, 21 pins):
+
+==============================================  ==========================
+cones                                           size
+==============================================  ==========================
+patched netlist                                 101 cells and 2 new
+                                                sources, 192 nets
+release's synthesized netlist                   101 cells, 170 nets
+release's routed netlist                        124 cells, 193 nets
+==============================================  ==========================
+
+It writes 76 new cells (among them the new register
+``u_register_port.u_cfg_side.iterations_written`` and the clock gate
+``u_register_port.u_core_side.iterations_gate`` of the copied count)
+and 90 new nets, reuses 80 of the release's nets, and leaves 25 of the
+124 old cells without loads. The edit removes 28 old cells, places the
+new ones within 6.93 um of their places (the clock gate 6.9 um away, the
+nearest free site) without moving any other, clocks the new gate beside
+the release's gate of the neighboring registers through copies of that
+branch's buffers, stitches the new register into the cfg_clk scan chain
+and routes 198 nets again; the repair adds or resizes two cells and
+routes three more nets. The block has no spare cells, so the ECO changes
+the base layers: the GDS, netlist and parasitics all change.
+
+The goals on the difference were set from the patch's synthesized
+difference before the first ECO run and kept: at most 103 cells added,
+101 removed, none moved, 362 nets rerouted. They were derived twice: the
+design review found L1 (*Design review*, Review of the iteration limit),
+the patch changed, and the goals were set again from the changed patch,
+still before any ECO run on it.
+
+The run
+~~~~~~~
+
+Release 1.1's run was made in a clean clone with an empty build folder
+and an empty home, pinned to cores 8 to 14 with eight threads (cores 0
+to 7 ran a CI test and bench runs meanwhile). The clone was made at
+dc387f8, where ``make cluster-gds eco-gds CPUS=0-7 THREADS=8`` built
+release 1.0's tile and cluster and the ECO to GDS in 29 minutes. Both
+levels' final DEFs and netlists, and both synthesized netlists, are
+byte-identical to those of release 1.0's run (the fifth) and of 1.0.1's
+(the sixth), so ``make signoff`` still rebuilds release 1.0 as released.
+The clone was then moved to 645afec, which adds the ECO's row in
+runs/signoff.csv, checks and documents, and changes no input of a layout
+stage, and ``make release-1.1 CPUS=8-14 THREADS=8`` ran there: it
+rebuilt nothing (every stage's stamp held), ran the tile's whole
+sign-off at the release bars, the ECO's whole sign-off at the release
+bars with that tile run as its level, and the ECO's release checks. It
+started at 17:30 and had not ended when this record was written (see
+below). The ECO's sign-off took
+9,787 s (163 minutes), its constraint audits ending 5,566 s in::
+
+    SIGNOFF PASS hisq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 906 s
+    PASS  mutants      2 of 2 items passed, 8015 s
+    PASS  drc          3 of 3 items passed, 9787 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS hisq_cluster_iteration_limit: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen check found no change to the ports, pins, pin order, outline
+or clock tree beyond the 21 listed exceptions (the new clock gate and
+register, the branch copies that clock the gate, and the copied count's
+registers behind it). The goals held: 81 cells added (at most 103), 28
+removed (101), none moved (0) and 239 nets rerouted (362), with no cell
+resized. At the release bars the LIMIT runs do not count, and the twelve
+release runs gave 99.3% of the lines, 98.8% of the branches, and 26 of 30
+and 19 of 20 mutants caught.
+
+Release checks of the ECO in the same run, in order: size (51,376
+cells, ceiling 101,400), Vt mix and leakage (5.7% SLVT, 3.4% LVT, 90.9%
+RVT; 0.096 mW of the top's cells at TT, 2.72 mW with tiles and SRAMs,
+an estimate), scan shift through all 17 chains (chain 16 on cfg_clk: 178
+flops, not inverted; the 16 on clk: 2,129 to 2,132 flops), flat timing
+across both levels (+10.3 ps setup at SS and +8.4 ps hold at FF in both
+modes; the least hold slack on cfg_clk, 14.5 ps at FF, starts at the new
+register), the four-state runs, the eight LIMIT runs in four states, the
+monitors in the twenty runs and both monitor fault cases: all passed.
+The hand-off of the ECO cluster, its check and the check's fault run had
+not ended when this record was written.
+
+Figures
+~~~~~~~
+
+==================================  =========================  =========================
+figure                              release 1.0.1              release 1.1
+==================================  =========================  =========================
+sign-off                            SIGNOFF PASS, 30 passed    SIGNOFF PASS, 31 passed
+setup WNS, SS                       +19.1 ps                   +19.3 ps
+hold WNS, FF                        +7.3 ps                    +7.3 ps
+flat timing, SS setup / FF hold     +10.3 / +8.4 ps            +10.3 / +8.4 ps
+synthesized cells (top)             50,742                     51,376
+placed cells                        116,740                    116,793
+cell area                           15,465.2 um2               15,470.5 um2
+wire length                         1,323,457 um               1,324,081 um
+vias                                1,175,946                  1,176,629
+workload power (estimate)           162.5 mW                   162.5 mW
+cells added / removed / moved       --                         81 / 28 / 0
+nets rerouted                       --                         239
+scan chains                         16 on clk, 177 on cfg_clk  16 on clk, 178 on cfg_clk
+                                    (inverted)                 (not inverted)
+Vt mix of the top, SLVT / RVT       5.8% / 90.9%               5.7% / 90.9%
+top's own leakage at TT             0.096 mW                   0.096 mW
+hand-off check, SS setup / FF hold  +58.0 / +30.3 ps           not ended
+==================================  =========================  =========================
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The first whole sign-off of the ECO, on the development build at
+  7d261e5 with the bench patch before 3a46a67 (``make eco-signoff
+  CPUS=8-14 THREADS=4 ECO_FROM_RELEASE=1``), passed 28 checks and failed
+  three: design (the bench had 20 runs, and the sign-off allows twelve:
+  the eight LIMIT runs became a second bench, ``[[extra_bench]]``, which
+  counts for coverage and mutants but not at a release, and ``make
+  eco-bench-limit`` runs them), levels (the tile's sign-off report had
+  been copied from another build folder, so no run of the tile had judged
+  that GDS, and the tiles' power was left out: 120.5 mW against 162.5)
+  and record (no row for the ECO in runs/signoff.csv).
+- The row was written by a partial sign-off with ``--record`` (the
+  placement, routing, parasitics, slack, constraint, exception, power,
+  bench, size and design checks, ``-j 7`` on cores 8 to 14) on the
+  development build at 1a685b3, after a tile sign-off there and the ECO
+  rebuilt at eight threads; its ECO, cluster and tile DEFs and the ECO's
+  netlist were byte-identical to those of the clean clone of the run
+  below. ``--release`` and ``--record`` can't be given together.

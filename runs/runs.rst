@@ -238,4 +238,24 @@ figure that the stage does not have yet.
      - 0
      - 0
      - die 416.88 x 297.00 um
-     - 7d261e5 with the bench patch of 3a46a67, ``make eco-signoff CPUS=8-14 THREADS=4 ECO_FROM_RELEASE=1``
+     - 7d261e5 with the bench patch as it stood before 3a46a67, ``make eco-signoff CPUS=8-14 THREADS=4 ECO_FROM_RELEASE=1``
+   * - `eco_record <release.rst>`_
+     - hisq_cluster_iteration_limit
+     - partial ECO sign-off with ``--record`` on the development build (ECO database byte-identical to the release run's): 14 figures written to runs/signoff.csv
+     - +19.3 ps
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - --
+     - die 416.88 x 297.00 um
+     - 1a685b3, ``signoff run signoff/hisq_cluster_iteration_limit.toml -j 7 --only design,size,placement,routing,parasitics,slack,sdc,clocks,constrained,exceptions,power,bench,levels --record``
+   * - `release_1_1 <release.rst>`_
+     - hisq_cluster_iteration_limit
+     - release 1.1: ECO on release 1.0's routed cluster, SIGNOFF PASS (31 passed) with the tile's run as its level, release checks passed up to the hand-off (not ended at the time of the record); 81 cells added, 28 removed, none moved, 239 nets rerouted
+     - +19.3 ps
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - die 416.88 x 297.00 um
+     - 645afec, ``make release-1.1 CPUS=8-14 THREADS=8`` in a clean clone built at dc387f8

@@ -35,10 +35,11 @@ levels with every release check, its DEFs byte-identical to release
 1.0's. CI on a clean clone at f223212 passed its 28 checks in 39.8
 minutes (runs/release.rst, *Sixth run*).
 
-Release 1.1, a functional ECO on release 1.0 that adds COMMAND
-operation LIMIT (end or extend a running solve; *HISQ cluster
-interface*, Iteration limit), is built but not released: see *Release
-1.1* below.
+Release 1.1 is commit 645afec: a functional ECO on release 1.0 that
+adds COMMAND operation LIMIT (end or extend a running solve; *HISQ
+cluster interface*, Iteration limit), signed off from a clean checkout
+with `make release-1.1`: see *Release 1.1* below. The tile and the
+figures below are release 1.0's unless a row says otherwise.
 
 Release 1.0 is commit 7282112. The RTL is frozen at commit b79212d;
 from there on an RTL change needs a reason from a report, a review or a
@@ -151,37 +152,59 @@ to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8).
 | `make eco-bench`, `make eco-bench-limit`, `make eco-bench-monitors`, `make eco-bench-monitors-fault` | the patched bench with coverage and mutants; the eight LIMIT runs in four states; the patched monitors in the twenty runs; their fault cases |
 | `make release-sources-check`, `make release-sources-check-fault` | the sources that build release 1.0.1 against their recorded SHA-256 sums; a changed copy must fail |
 
-## Release 1.1 (not yet released)
+## Release 1.1
 
-The ECO is a patch in `eco/iteration_limit/` (RTL, bench, model),
-applied by `make eco-sources` to copies, and a script on release 1.0's
-routed cluster database (`eco/*.tcl`, `make eco-gds`); the release
-sources stay as released (`make release-sources-check`, in CI). The
-tile is release 1.0's. On the development build at 7d261e5 (`make
-eco-from-release CPUS=8-11 THREADS=4`) the ECO added 81 cells, removed
-28, moved none and rerouted 239 nets, within its goals (103, 101, 0,
-362); the base layers change, since the block has no spare cells. A
-whole sign-off of that database (`make eco-signoff CPUS=8-14 THREADS=4
-ECO_FROM_RELEASE=1`, before the LIMIT runs became a second bench) passed
-28 checks, setup +19.3 ps at SS and hold +7.3 ps at FF, and failed
-three: design (20 bench runs, at most 12: the LIMIT runs are now a
-second bench, and design then passed), levels (the tile's sign-off
-report came from another build folder) and record (no row yet for the
-ECO in runs/signoff.csv). The ECO's release checks passed on that
-database: scan shift through all 17 chains, flat timing +10.3 ps setup
-SS / +8.4 ps hold FF, four-state runs, Vt mix, hand-off check (+58.0 /
-+30.0 ps). Not done: `make release-1.1` from a clean checkout, the
-record row, and the run record in runs/.
+Release 1.1 is commit 645afec: release 1.0.1 with COMMAND operation
+LIMIT, which ends or extends a running solve (*HISQ cluster interface*,
+Iteration limit; integration notes, *Release 1.1*), made as an ECO on
+release 1.0's routed cluster. The frozen RTL, bench, model, constraints
+and flow scripts stay as released (`make release-sources-check`, in
+CI), and `make signoff` still rebuilds release 1.0: a clean clone at
+dc387f8 built both levels' final DEFs and netlists byte-identical to
+those of the release run of 7282112 and of 1.0.1. The change is a patch
+in `eco/iteration_limit/` (RTL, bench, model; `make eco-sources` applies
+it to copies) and scripts on the routed database (`eco/*.tcl`, `make
+eco-gds`), which synthesize the patched RTL, apply only its difference
+from the release netlist, route the changed nets and repair. The tile is
+release 1.0's.
+
+Its release run (runs/release.rst, *Release 1.1*): a clean clone,
+built at dc387f8 and moved to 645afec (which changes no layout input),
+ran `make release-1.1 CPUS=8-14 THREADS=8`. The tile's sign-off ended
+SIGNOFF PASS (28 passed) and the ECO cluster's `signoff run --release`
+SIGNOFF PASS (31 passed, levels with that tile run, frozen ports, pins,
+pin order, outline and clock tree, the goals and the record included):
+81 cells added, 28 removed, none moved, 239 nets rerouted (goals 103,
+101, 0, 362, set before the first ECO run); setup +19.3 ps at SS (release
+1.0: +19.1) and hold +7.3 ps at FF (+7.3); wire 1,324,081 um (+624 um);
+162.5 mW (estimate); coverage 99.3% of lines and 98.8% of branches, 26
+of 30 and 19 of 20 mutants with the twelve release runs. The ECO's release checks in that run passed: size (51,376 cells),
+Vt mix (5.7% SLVT, 90.9% RVT), scan shift through all 17 chains, flat
+timing across both levels (+10.3 ps setup at SS, +8.4 ps hold at FF),
+the four-state runs, the eight LIMIT runs and the monitors with their
+fault cases; its hand-off and hand-off check had not ended when this was
+written.
+The block has no spare cells, so the ECO changes the base layers; the
+chip takes release 1.1's hand-off (`make eco-handoff`). Scan chain 16
+now has 178 flops and no inversion.
+
+![area of the ECO's cells in the routed cluster, the cells that the ECO placed highlighted in green among the release's cells west of the tile grid, near the register port](doc/pictures/hisq_cluster_eco.png)
+
+The picture is made by `make eco-picture` from the ECO's final DEF.
 
 ## Open items
 
-- Release 1.1 (above) is not released.
+- Release 1.1's run reused a clone built at dc387f8 and moved to
+  645afec rather than cloning 645afec afresh; the commits between change
+  no input of a layout stage, and make rebuilt nothing.
+- The ECO's LIMIT runs stand in the sign-off as a second bench, which
+  counts for coverage and mutants but not at a release (the sign-off
+  takes at most twelve runs in a bench); `make eco-bench-limit` and
+  `make eco-bench-monitors` run them in the release checks and in CI.
 - In the ECO database the new register `iterations_written` takes its
   clock from an early cfg_clk leaf, 74 ps before the other cfg_clk
   registers at SS; timing meets, but the delivered view's earliest
   cfg_clk arrival drops (75.2 to 39.7 ps at FF).
-- The eight LIMIT runs do not count at a release in the sign-off (a
-  second bench); `make eco-bench-limit` runs them in four states.
 
 - The chip's clock tree must be balanced to the cluster's mean clock
   arrival, which the hand-off gives beside the timing views
