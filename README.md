@@ -203,8 +203,15 @@ The picture is made by `make eco-picture` from the ECO's final DEF.
   `make eco-bench-monitors` run them in the release checks and in CI.
 - In the ECO database the new register `iterations_written` takes its
   clock from an early cfg_clk leaf, 74 ps before the other cfg_clk
-  registers at SS; timing meets, but the delivered view's earliest
-  cfg_clk arrival drops (75.2 to 39.7 ps at FF).
+  registers at SS; timing meets (flat timing's least cfg_clk hold
+  slack, 14.5 ps at FF, starts there), but the delivered view's earliest
+  cfg_clk arrival drops (75.2 to 39.7 ps at FF on the development build's
+  ECO at four threads; not yet read from the release run's views).
+- Release 1.1's hand-off, hand-off check and the check's fault run were
+  still running in its release run when this was written, so the run
+  has not shown them; on the development build's ECO they passed
+  (+58.0 / +30.0 ps). The integration notes give no figure table of
+  release 1.1 yet.
 
 - The chip's clock tree must be balanced to the cluster's mean clock
   arrival, which the hand-off gives beside the timing views
