@@ -654,8 +654,14 @@ across both levels (+10.3 ps setup at SS and +8.4 ps hold at FF in both
 modes; the least hold slack on cfg_clk, 14.5 ps at FF, starts at the new
 register), the four-state runs, the eight LIMIT runs in four states, the
 monitors in the twenty runs and both monitor fault cases: all passed.
-The hand-off of the ECO cluster, its check and the check's fault run had
-not ended when this record was written.
+The hand-off of the ECO cluster was written (views one corner a
+session, sums) and the hand-off check passed at SS and FF: worst port
+slack +58.0 ps setup at SS (link inputs) and +30.0 ps hold at FF
+(register port inputs) with the chip's registers at the mean arrival;
+at the worse end of the spread, printed for information, the register
+port inputs read -10.9 ps of hold at FF (release 1.0: +24.6). Its fault
+run had failed nine of its ten broken views with their messages and was
+on the tenth when this record was written.
 
 Figures
 ~~~~~~~
@@ -679,7 +685,7 @@ scan chains                         16 on clk, 177 on cfg_clk  16 on clk, 178 on
                                     (inverted)                 (not inverted)
 Vt mix of the top, SLVT / RVT       5.8% / 90.9%               5.7% / 90.9%
 top's own leakage at TT             0.096 mW                   0.096 mW
-hand-off check, SS setup / FF hold  +58.0 / +30.3 ps           not ended
+hand-off check, SS setup / FF hold  +58.0 / +30.3 ps           +58.0 / +30.0 ps
 ==================================  =========================  =========================
 
 What failed on the way

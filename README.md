@@ -182,8 +182,9 @@ of 30 and 19 of 20 mutants with the twelve release runs. The ECO's release check
 Vt mix (5.7% SLVT, 90.9% RVT), scan shift through all 17 chains, flat
 timing across both levels (+10.3 ps setup at SS, +8.4 ps hold at FF),
 the four-state runs, the eight LIMIT runs and the monitors with their
-fault cases; its hand-off and hand-off check had not ended when this was
-written.
+fault cases, and the hand-off check of its hand-off (+58.0 ps setup at
+SS, +30.0 ps hold at FF at the mean arrival); the check's fault run had
+not ended when this was written.
 The block has no spare cells, so the ECO changes the base layers; the
 chip takes release 1.1's hand-off (`make eco-handoff`). Scan chain 16
 now has 178 flops and no inversion.
@@ -207,11 +208,12 @@ The picture is made by `make eco-picture` from the ECO's final DEF.
   slack, 14.5 ps at FF, starts there), but the delivered view's earliest
   cfg_clk arrival drops (75.2 to 39.7 ps at FF on the development build's
   ECO at four threads; not yet read from the release run's views).
-- Release 1.1's hand-off, hand-off check and the check's fault run were
-  still running in its release run when this was written, so the run
-  has not shown them; on the development build's ECO they passed
-  (+58.0 / +30.0 ps). The integration notes give no figure table of
-  release 1.1 yet.
+- Release 1.1's hand-off check passed in its release run, but the
+  check's fault run was still on its last broken view when this was
+  written, so the run did not end. At the worse end of the spread the
+  register port inputs read -10.9 ps of hold at FF (information only;
+  release 1.0: +24.6), likely the new register's early cfg_clk leaf.
+  The integration notes give no figure table of release 1.1 yet.
 
 - The chip's clock tree must be balanced to the cluster's mean clock
   arrival, which the hand-off gives beside the timing views
