@@ -37,8 +37,10 @@ minutes (runs/release.rst, *Sixth run*).
 
 Release 1.1 is commit 645afec: a functional ECO on release 1.0 that
 adds COMMAND operation LIMIT (end or extend a running solve; *HISQ
-cluster interface*, Iteration limit), signed off from a clean checkout
-with `make release-1.1`: see *Release 1.1* below. The tile and the
+cluster interface*, Iteration limit). Its `signoff run --release`
+ended SIGNOFF PASS in `make release-1.1` on a clean clone, but that
+target's last release check (the hand-off check's fault run) was not
+seen to end: see *Release 1.1* below. The tile and the
 figures below are release 1.0's unless a row says otherwise.
 
 Release 1.0 is commit 7282112. The RTL is frozen at commit b79212d;
@@ -159,9 +161,10 @@ LIMIT, which ends or extends a running solve (*HISQ cluster interface*,
 Iteration limit; integration notes, *Release 1.1*), made as an ECO on
 release 1.0's routed cluster. The frozen RTL, bench, model, constraints
 and flow scripts stay as released (`make release-sources-check`, in
-CI), and `make signoff` still rebuilds release 1.0: a clean clone at
-dc387f8 built both levels' final DEFs and netlists byte-identical to
-those of the release run of 7282112 and of 1.0.1. The change is a patch
+CI), and release 1.0 still builds as released: in a clean clone at
+dc387f8, `make cluster-gds eco-gds` built both levels' final DEFs and
+netlists byte-identical to those of the release run of 7282112 and of
+1.0.1 (a whole `make signoff` was not repeated). The change is a patch
 in `eco/iteration_limit/` (RTL, bench, model; `make eco-sources` applies
 it to copies) and scripts on the routed database (`eco/*.tcl`, `make
 eco-gds`), which synthesize the patched RTL, apply only its difference
