@@ -616,15 +616,16 @@ dc387f8, where ``make cluster-gds eco-gds CPUS=0-7 THREADS=8`` built
 release 1.0's tile and cluster and the ECO to GDS in 29 minutes. Both
 levels' final DEFs and netlists, and both synthesized netlists, are
 byte-identical to those of release 1.0's run (the fifth) and of 1.0.1's
-(the sixth), so ``make signoff`` still rebuilds release 1.0 as released.
+(the sixth), so release 1.0 still builds as released (a whole ``make
+signoff`` was not repeated).
 The clone was then moved to 645afec, which adds the ECO's row in
 runs/signoff.csv, checks and documents, and changes no input of a layout
 stage, and ``make release-1.1 CPUS=8-14 THREADS=8`` ran there: it
 rebuilt nothing (every stage's stamp held), ran the tile's whole
 sign-off at the release bars, the ECO's whole sign-off at the release
 bars with that tile run as its level, and the ECO's release checks. It
-started at 17:30 and had not ended when this record was written (see
-below). The ECO's sign-off took
+started at 17:30 and ended with exit status 0 after 14,596 s (243
+minutes). The ECO's sign-off took
 9,787 s (163 minutes), its constraint audits ending 5,566 s in::
 
     SIGNOFF PASS hisq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -660,8 +661,7 @@ slack +58.0 ps setup at SS (link inputs) and +30.0 ps hold at FF
 (register port inputs) with the chip's registers at the mean arrival;
 at the worse end of the spread, printed for information, the register
 port inputs read -10.9 ps of hold at FF (release 1.0: +24.6). Its fault
-run had failed nine of its ten broken views with their messages and was
-on the tenth when this record was written.
+run failed each of its ten broken views with its own message.
 
 Figures
 ~~~~~~~

@@ -251,7 +251,7 @@ figure that the stage does not have yet.
      - 1a685b3, ``signoff run signoff/hisq_cluster_iteration_limit.toml -j 7 --only design,size,placement,routing,parasitics,slack,sdc,clocks,constrained,exceptions,power,bench,levels --record``
    * - `release_1_1 <release.rst>`_
      - hisq_cluster_iteration_limit
-     - release 1.1: ECO on release 1.0's routed cluster, SIGNOFF PASS (31 passed) with the tile's run as its level, release checks passed, hand-off check +58.0 / +30.0 ps (its fault run not ended at the time of the record); 81 cells added, 28 removed, none moved, 239 nets rerouted
+     - release 1.1: ECO on release 1.0's routed cluster, SIGNOFF PASS (31 passed) with the tile's run as its level, every release check passed, hand-off check +58.0 / +30.0 ps with its fault run; exit 0 in 243 minutes; 81 cells added, 28 removed, none moved, 239 nets rerouted
      - +19.3 ps
      - 0
      - +7.3 ps at FF

@@ -37,10 +37,9 @@ minutes (runs/release.rst, *Sixth run*).
 
 Release 1.1 is commit 645afec: a functional ECO on release 1.0 that
 adds COMMAND operation LIMIT (end or extend a running solve; *HISQ
-cluster interface*, Iteration limit). Its `signoff run --release`
-ended SIGNOFF PASS in `make release-1.1` on a clean clone, but that
-target's last release check (the hand-off check's fault run) was not
-seen to end: see *Release 1.1* below. The tile and the
+cluster interface*, Iteration limit), signed off with `make
+release-1.1` on a clean clone (exit 0, 243 minutes): see *Release 1.1*
+below. The tile and the
 figures below are release 1.0's unless a row says otherwise.
 
 Release 1.0 is commit 7282112. The RTL is frozen at commit b79212d;
@@ -186,8 +185,8 @@ Vt mix (5.7% SLVT, 90.9% RVT), scan shift through all 17 chains, flat
 timing across both levels (+10.3 ps setup at SS, +8.4 ps hold at FF),
 the four-state runs, the eight LIMIT runs and the monitors with their
 fault cases, and the hand-off check of its hand-off (+58.0 ps setup at
-SS, +30.0 ps hold at FF at the mean arrival); the check's fault run had
-not ended when this was written.
+SS, +30.0 ps hold at FF at the mean arrival) with its fault run. The
+target ended with exit status 0 after 243 minutes.
 The block has no spare cells, so the ECO changes the base layers; the
 chip takes release 1.1's hand-off (`make eco-handoff`). Scan chain 16
 now has 178 flops and no inversion.
@@ -211,12 +210,11 @@ The picture is made by `make eco-picture` from the ECO's final DEF.
   slack, 14.5 ps at FF, starts there), but the delivered view's earliest
   cfg_clk arrival drops (75.2 to 39.7 ps at FF on the development build's
   ECO at four threads; not yet read from the release run's views).
-- Release 1.1's hand-off check passed in its release run, but the
-  check's fault run was still on its last broken view when this was
-  written, so the run did not end. At the worse end of the spread the
+- In release 1.1's hand-off check, at the worse end of the spread, the
   register port inputs read -10.9 ps of hold at FF (information only;
-  release 1.0: +24.6), likely the new register's early cfg_clk leaf.
-  The integration notes give no figure table of release 1.1 yet.
+  the check holds to the mean, +30.0 ps; release 1.0: +24.6), likely
+  the new register's early cfg_clk leaf. The integration notes give no
+  figure table of release 1.1 yet.
 
 - The chip's clock tree must be balanced to the cluster's mean clock
   arrival, which the hand-off gives beside the timing views
