@@ -418,3 +418,62 @@ release 1.0, the tile included.
   register that records the ITERATIONS write, and its scan output is no
   longer inverted against its scan input (release 1.0: 177 flops,
   inverted). The 16 chains on clk are unchanged.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from release 1.1's run (``make release-1.1
+CPUS=8-14 THREADS=8`` at commit 645afec, recorded in *Release runs*,
+Release 1.1): its sign-off report of the ECO cluster, the clocks reports
+and timing views of ``make eco-handoff``, and the hand-off check on
+them. Release 1.0's column repeats the figures above, or, where they
+give none, release 1.0.1's sign-off report (whose layouts are release
+1.0's). Power and leakage rest on the SRAMs' typical-only model and are
+estimates.
+
+=============================================  =====================  =====================
+figure                                         release 1.0            release 1.1
+=============================================  =====================  =====================
+clk insertion at the registers, SS             428.2 to 519.2 ps      428.2 to 519.2 ps
+clk insertion at the registers, FF             241.4 to 300.8 ps      241.4 to 300.8 ps
+clk mean arrival at the registers, SS / FF     460.5 / 259.3 ps       460.5 / 259.3 ps
+cfg_clk insertion at the registers, SS         134.6 to 151.2 ps      65.2 to 151.4 ps
+cfg_clk insertion at the registers, FF         75.2 to 85.3 ps        39.7 to 85.3 ps
+cfg_clk mean arrival at the registers,         143.9 / 80.9 ps        143.7 / 80.7 ps
+SS / FF
+port register skew (sign-off)                  49.1 ps                49.0 ps
+worst setup slack, SS (sign-off)               +19.1 ps               +19.3 ps
+worst hold slack, FF (sign-off)                +7.3 ps                +7.3 ps
+scan chain on cfg_clk                          177 flops, inverted    178 flops, not
+                                                                      inverted
+static drop, cluster (sign-off)                0.96%                  0.96%
+workload power (sign-off, estimate)            162.5 mW               162.5 mW
+leakage at TT (sign-off, estimate)             2.685 mW               2.685 mW
+=============================================  =====================  =====================
+
+The earliest cfg_clk arrival is that of the new register
+``u_register_port.u_cfg_side.iterations_written``, whose clock pin the
+ECO joined to an early cfg_clk leaf (65.2 ps at SS in the timing view,
+against 134.6 ps for the earliest register of release 1.0). The
+mean, from which the port budgets count, moved by 0.2 ps. In the hand-off
+check of release 1.1 every group holds at the mean as in release 1.0;
+at the worse end of the spread, which the check prints for information
+only, the cfg_clk groups read lower:
+
+==================  =========  ===========  ===========  ===========  ===========
+group               direction  setup at SS  at worse     hold at FF   at worse
+                               at mean      end          at mean      end
+==================  =========  ===========  ===========  ===========  ===========
+register port       input      +2,784.7 ps  +2,777.0 ps  +30.0 ps     -10.9 ps
+register port       output     +2,507.2 ps  +2,428.7 ps  +58.3 ps     +53.7 ps
+scan on cfg_clk     input      +2,802.7 ps  +2,795.0 ps  +34.3 ps     -6.7 ps
+scan on cfg_clk     output     +2,803.8 ps  +2,725.3 ps  +60.6 ps     +56.0 ps
+==================  =========  ===========  ===========  ===========  ===========
+
+A chip tree that clocks the registers behind the cluster's cfg_clk
+inputs at the cluster's mean arrival, as the specification counts the
+budgets, keeps the hold margins of the mean column. One balanced to the
+earliest cfg_clk arrival of release 1.1's timing view would leave the
+register port's inputs 10.9 ps short of hold at FF: balance cfg_clk to
+the mean of the clocks report. The clk groups read as in release 1.0,
+within 0.6 ps.

@@ -208,13 +208,15 @@ The picture is made by `make eco-picture` from the ECO's final DEF.
   clock from an early cfg_clk leaf, 74 ps before the other cfg_clk
   registers at SS; timing meets (flat timing's least cfg_clk hold
   slack, 14.5 ps at FF, starts there), but the delivered view's earliest
-  cfg_clk arrival drops (75.2 to 39.7 ps at FF on the development build's
-  ECO at four threads; not yet read from the release run's views).
-- In release 1.1's hand-off check, at the worse end of the spread, the
-  register port inputs read -10.9 ps of hold at FF (information only;
-  the check holds to the mean, +30.0 ps; release 1.0: +24.6), likely
-  the new register's early cfg_clk leaf. The integration notes give no
-  figure table of release 1.1 yet.
+  cfg_clk arrival drops (75.2 to 39.7 ps at FF, 134.6 to 65.2 ps at SS,
+  in release 1.1's run). In that run's hand-off check, at the worse end
+  of the spread, the register port inputs read -10.9 ps of hold at FF
+  and the cfg_clk scan input -6.7 ps (information only; the check holds
+  to the mean, +30.0 and +34.3 ps; release 1.0: +24.6 and +28.8). A chip
+  tree balanced to cfg_clk's mean arrival, as the specification counts
+  the budgets, keeps the mean's margins; the integration notes say so
+  (*Figures of release 1.1*). Moving the register to a later leaf would
+  take another ECO round and sign-off.
 
 - The chip's clock tree must be balanced to the cluster's mean clock
   arrival, which the hand-off gives beside the timing views
