@@ -219,3 +219,8 @@ release-checks:
 	$(MAKE) handoff
 	$(MAKE) handoff-check
 	$(MAKE) handoff-check-fault
+
+# what several lanes of the continuous integration read, built once before they start: the patched copies
+# and the simulator's file lists of both benches
+.PHONY: ci-sources
+ci-sources: eco-sources $(SIM_DIR)/files.f $(ECO_SIM_DIR)/files.f

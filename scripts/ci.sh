@@ -1,41 +1,32 @@
 #!/usr/bin/env bash
-# Runs each check of the continuous integration and ends with the count. The checks run in three lanes side
-# by side, each lane on a core set of its own where the machine has enough cores; a lane's checks run in order
-# and the lanes share no target that is built during the run (what they share is built first, alone). A
-# failure does not stop its lane.
+# Runs each check of the continuous integration and ends with the count. The checks run in six lanes side by
+# side, each lane on a core set of its own where the machine has enough cores; a lane's checks run in order.
+# Lanes share no target that is built during the run: what they share is built first, alone, and a lane that
+# reads what another builds waits for that check's result (an entry "after:CHECK"). A failure does not stop
+# its lane; the checks that wait for a failed one fail unrun.
 set -u
 cd "$(dirname "$0")/.."
 
-# built first, alone: the patched copies that the bench and simulation lanes both read
+# built first, alone: the patched copies and the simulator's file lists that several lanes read
 prologue=(
-    eco-sources
+    ci-sources
 )
-# the sign-off bench, coverage and mutants of the ECO cluster, the released cluster's bench and coverage,
-# and the ECO's LIMIT runs in four states
+# the ECO cluster's sign-off bench with coverage and mutants, the longest check
 lane_bench=(
     eco-bench
-    bench-cluster-release
-    eco-bench-limit
 )
-# the models, the cases, the release's sources, the tile's sign-off bench and the simulator's own runs
-lane_simulation=(
-    model-test
-    cases-check
-    release-sources-check
-    release-sources-check-fault
-    eco-model-test
-    eco-cases-check
-    bench-tile
-    bench-four-state
-    bench-random-start
-    bench-monitors
-    bench-monitors-fault
-    eco-bench-monitors
-    eco-bench-monitors-fault
-)
-# both levels' flows through placement and their checks
-lane_layout=(
+# the tile through placement, then its route and views and the cluster through placement, and the
+# cluster's early sign-off
+lane_cluster=(
     tile-place
+    cluster-place
+    cluster-early
+)
+# the released cluster's bench with coverage, the tile's checks on its placement, and the cluster's checks
+# on its placement
+lane_layout=(
+    bench-cluster-release
+    after:tile-place
     tile-size
     size-fault
     tile-report
@@ -48,51 +39,108 @@ lane_layout=(
     tile-vt-mix-fault
     tile-scan-shift
     tile-scan-shift-fault
-    cluster-place
+    after:cluster-place
     cluster-size
     cluster-report
     cluster-check-bumps
     cluster-check-floorplan
     cluster-check-floorplan-fault
-    cluster-early
 )
+# the tile's sign-off bench with coverage and mutants
+lane_tile_bench=(
+    bench-tile
+)
+# the models and cases of the release and of the ECO, the release's sources, and the random-start runs
+lane_models=(
+    model-test
+    cases-check
+    release-sources-check
+    release-sources-check-fault
+    eco-model-test
+    eco-cases-check
+    bench-random-start
+)
+# the simulator's runs: four states, the internal monitors of both benches with their fault runs, and the
+# LIMIT runs
+lane_simulation=(
+    bench-four-state
+    bench-monitors
+    bench-monitors-fault
+    eco-bench-monitors
+    eco-bench-monitors-fault
+    eco-bench-limit
+)
+lanes=(bench cluster layout tile_bench models simulation)
+# each lane's share of the cores, in fifteenths
+weights=(6 3 2 2 1 1)
 
-# core sets, from the cores this process may run on: 2/5 of them for the bench lane, the rest split between
-# the other two; with fewer than six cores every lane has them all
+# core sets, from the cores this process may run on, split by the weights with at least one core a lane;
+# below twelve cores every lane has them all, since a lane of one core would hold up the flows and benches
 allowed=($(python3 -c 'import os; print(" ".join(str(c) for c in sorted(os.sched_getaffinity(0))))'))
 cores=${#allowed[@]}
-# $1, $2: first and last index into the allowed cores; prints them as a list for taskset
-core_list() {
-    local list="" index
-    for (( index = $1; index <= $2; index++ )); do
-        list+="${list:+,}${allowed[$index]}"
+cpus_all=$(IFS=,; echo "${allowed[*]}")
+declare -A cpus
+if [ "$cores" -ge 12 ]; then
+    splits=($(python3 - "$cores" "${weights[@]}" <<'PY'
+import sys
+cores, weights = int(sys.argv[1]), [int(w) for w in sys.argv[2:]]
+shares = [max(1, cores * w // sum(weights)) for w in weights]
+# cores left over go to the lanes with the largest weight first; a shortfall is taken from them too
+order = sorted(range(len(weights)), key=lambda i: -weights[i])
+index = 0
+while sum(shares) != cores:
+    lane = order[index % len(order)]
+    if sum(shares) < cores:
+        shares[lane] += 1
+    elif shares[lane] > 1:
+        shares[lane] -= 1
+    index += 1
+print(" ".join(str(share) for share in shares))
+PY
+))
+    first=0
+    for index in "${!lanes[@]}"; do
+        cpus[${lanes[$index]}]=$(IFS=,; echo "${allowed[*]:$first:${splits[$index]}}")
+        first=$(( first + splits[index] ))
     done
-    echo "$list"
-}
-cpus_all=$(core_list 0 $(( cores - 1 )))
-if [ "$cores" -ge 6 ]; then
-    bench_end=$(( cores * 2 / 5 - 1 ))
-    simulation_end=$(( bench_end + (cores - bench_end - 1) / 2 ))
-    cpus_bench=$(core_list 0 $bench_end)
-    cpus_simulation=$(core_list $(( bench_end + 1 )) $simulation_end)
-    cpus_layout=$(core_list $(( simulation_end + 1 )) $(( cores - 1 )))
 else
-    cpus_bench=$cpus_all
-    cpus_simulation=$cpus_all
-    cpus_layout=$cpus_all
+    for lane in "${lanes[@]}"; do
+        cpus[$lane]=$cpus_all
+    done
 fi
 
 mkdir -p build/ci
 rm -f build/ci/*.result
 
-# $1: lane name, $2: its cores, then its checks; each check's line goes to build/ci/CHECK.result
+# $1: lane name, $2: its cores, then its checks; each check's line goes to build/ci/CHECK.result. The whole
+# lane runs pinned to its cores, so that a tool that a target starts without pinning stays on them too.
 run_lane() {
     local lane=$1 cpus=$2
     shift 2
-    local check start status
+    local check start status blocked="" waited
     for check in "$@"; do
+        if [[ $check == after:* ]]; then
+            # wait for another lane's check; until the next wait, nothing runs unless it passed
+            waited=${check#after:}
+            blocked=""
+            start=$(date +%s)
+            until [ -f "build/ci/$waited.result" ]; do
+                if [ $(( $(date +%s) - start )) -gt 7200 ]; then
+                    blocked="$waited gave no result in two hours"
+                    break
+                fi
+                sleep 5
+            done
+            if [ -z "$blocked" ] && ! grep -q "^pass" "build/ci/$waited.result"; then
+                blocked="$waited failed"
+            fi
+            continue
+        fi
         start=$(date +%s)
-        if CPUS=$cpus make --no-print-directory "$check" > "build/ci/$check.log" 2>&1; then
+        if [ -n "$blocked" ]; then
+            echo "not run: $blocked" > "build/ci/$check.log"
+            status=FAIL
+        elif CPUS=$cpus taskset -c "$cpus" make --no-print-directory "$check" > "build/ci/$check.log" 2>&1; then
             status=pass
         else
             status=FAIL
@@ -103,15 +151,21 @@ run_lane() {
 
 started=$(date +%s)
 run_lane prologue "$cpus_all" "${prologue[@]}"
-run_lane bench "$cpus_bench" "${lane_bench[@]}" &
-run_lane simulation "$cpus_simulation" "${lane_simulation[@]}" &
-run_lane layout "$cpus_layout" "${lane_layout[@]}" &
+checks=("${prologue[@]}")
+for lane in "${lanes[@]}"; do
+    declare -n list="lane_$lane"
+    run_lane "$lane" "${cpus[$lane]}" "${list[@]}" &
+    for check in "${list[@]}"; do
+        [[ $check == after:* ]] || checks+=("$check")
+    done
+    unset -n list
+done
 wait
 
 passed=0
 failed=0
 failures=()
-for check in "${prologue[@]}" "${lane_bench[@]}" "${lane_simulation[@]}" "${lane_layout[@]}"; do
+for check in "${checks[@]}"; do
     if [ ! -f "build/ci/$check.result" ]; then
         echo "FAIL  $check  (no result)"
         failed=$((failed + 1))
