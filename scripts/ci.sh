@@ -2,8 +2,13 @@
 # Runs each check of the continuous integration and ends with the count. The checks run in six lanes side by
 # side, each lane on a core set of its own where the machine has enough cores; a lane's checks run in order.
 # Lanes share no target that is built during the run: what they share is built first, alone, and a lane that
-# reads what another builds waits for that check's result (an entry "after:CHECK"). A failure does not stop
-# its lane; the checks that wait for a failed one fail unrun.
+# reads what another builds waits for that check's result (an entry "after:CHECK"). An entry "CHECK+LANE"
+# runs on its lane's cores and those of LANE, which has ended by then or nearly. A failure does not stop its
+# lane; the checks that wait for a failed one fail unrun.
+#
+# Left out, with the reason: the released cluster's bench with coverage (make bench-cluster-release). Its
+# RTL and bench are those of release 1.0.1, whose sign-off ran them with mutants, and release-sources-check
+# holds them to their sums; the ECO cluster's bench runs the same twelve runs on the patched RTL.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,16 +21,14 @@ lane_bench=(
     eco-bench
 )
 # the tile through placement, then its route and views and the cluster through placement, and the
-# cluster's early sign-off
+# cluster's early sign-off, whose six timing sessions take the tile bench's cores too
 lane_cluster=(
     tile-place
     cluster-place
-    cluster-early
+    cluster-early+tile_bench
 )
-# the released cluster's bench with coverage, the tile's checks on its placement, and the cluster's checks
-# on its placement
+# the tile's checks on its placement, and the cluster's checks on its placement
 lane_layout=(
-    bench-cluster-release
     after:tile-place
     tile-size
     size-fault
@@ -50,7 +53,8 @@ lane_layout=(
 lane_tile_bench=(
     bench-tile
 )
-# the models and cases of the release and of the ECO, the release's sources, and the random-start runs
+# the models and cases of the release and of the ECO, the release's sources, the random-start runs and
+# the release bench's internal monitors
 lane_models=(
     model-test
     cases-check
@@ -59,12 +63,12 @@ lane_models=(
     eco-model-test
     eco-cases-check
     bench-random-start
+    bench-monitors
 )
-# the simulator's runs: four states, the internal monitors of both benches with their fault runs, and the
-# LIMIT runs
+# the simulator's runs: four states, the fault runs of the release bench's monitors, the ECO bench's
+# monitors with their fault runs, and the LIMIT runs
 lane_simulation=(
     bench-four-state
-    bench-monitors
     bench-monitors-fault
     eco-bench-monitors
     eco-bench-monitors-fault
@@ -115,10 +119,15 @@ rm -f build/ci/*.result
 # $1: lane name, $2: its cores, then its checks; each check's line goes to build/ci/CHECK.result. The whole
 # lane runs pinned to its cores, so that a tool that a target starts without pinning stays on them too.
 run_lane() {
-    local lane=$1 cpus=$2
+    local lane=$1 lane_cpus=$2
     shift 2
-    local check start status blocked="" waited
-    for check in "$@"; do
+    local entry check start status blocked="" waited run_cpus
+    for entry in "$@"; do
+        check=${entry%%+*}
+        run_cpus=$lane_cpus
+        if [[ $entry == *+* ]] && [ "${cpus[${entry#*+}]}" != "$lane_cpus" ]; then
+            run_cpus="$lane_cpus,${cpus[${entry#*+}]}"
+        fi
         if [[ $check == after:* ]]; then
             # wait for another lane's check; until the next wait, nothing runs unless it passed
             waited=${check#after:}
@@ -140,12 +149,12 @@ run_lane() {
         if [ -n "$blocked" ]; then
             echo "not run: $blocked" > "build/ci/$check.log"
             status=FAIL
-        elif CPUS=$cpus taskset -c "$cpus" make --no-print-directory "$check" > "build/ci/$check.log" 2>&1; then
+        elif CPUS=$run_cpus taskset -c "$run_cpus" make --no-print-directory "$check" > "build/ci/$check.log" 2>&1; then
             status=pass
         else
             status=FAIL
         fi
-        echo "$status  $check  $(( $(date +%s) - start )) s  ($lane, cores $cpus)" > "build/ci/$check.result"
+        echo "$status  $check  $(( $(date +%s) - start )) s  ($lane, cores $run_cpus)" > "build/ci/$check.result"
     done
 }
 
@@ -156,7 +165,7 @@ for lane in "${lanes[@]}"; do
     declare -n list="lane_$lane"
     run_lane "$lane" "${cpus[$lane]}" "${list[@]}" &
     for check in "${list[@]}"; do
-        [[ $check == after:* ]] || checks+=("$check")
+        [[ $check == after:* ]] || checks+=("${check%%+*}")
     done
     unset -n list
 done
