@@ -251,7 +251,7 @@ release-1.1:
 eco-picture:
 	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE=doc/pictures/$(CLUSTER)_eco.png \
-	    PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" PICTURE_CELLS="*$(ECO)_* *iterations_written* *iterations_gate*" \
+	    PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" PICTURE_BEFORE=$(CLUSTER_DIR)/12_final.def \
 	    $(PIN) openroad -gui -no_init -exit eco/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/logs/picture.log; exit 1; }
 	grep "^picture: " $(ECO_DIR)/logs/picture.log

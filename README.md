@@ -193,7 +193,9 @@ now has 178 flops and no inversion.
 
 ![area of the ECO's cells in the routed cluster, the cells that the ECO placed highlighted in green among the release's cells west of the tile grid, near the register port](doc/pictures/hisq_cluster_eco.png)
 
-The picture is made by `make eco-picture` from the ECO's final DEF.
+The picture is made by `make eco-picture` from the ECO's final DEF: it
+highlights the 81 cells whose names release 1.0's final DEF lacks, fill,
+decap and taps left out, as many as the sign-off counts added.
 
 ## Open items
 
