@@ -663,6 +663,21 @@ at the worse end of the spread, printed for information, the register
 port inputs read -10.9 ps of hold at FF (release 1.0: +24.6). Its fault
 run failed each of its ten broken views with its own message.
 
+Rebuild at cb9e511
+~~~~~~~~~~~~~~~~~~
+
+Since the release run's clone was built at dc387f8 and moved forward, a
+fresh clone at cb9e511 (empty build folder and home) ran ``make
+cluster-gds eco-gds CPUS=0-14 THREADS=8`` alone on the machine: exit 0
+after 1,516 s. Its tile, cluster and ECO final DEFs and netlists and the
+three synthesized netlists are byte-identical to the release run's
+(SHA-256). Its three GDS files have the release run's sizes and differ
+only in the creation dates of the library and structure records: with
+those dates zeroed, their SHA-256 sums are equal. So the commits after
+645afec change nothing of what release 1.1's sign-off judged. No single
+``make release-1.1`` from an empty build folder at one commit has been
+run; the four hours that it takes did not fit.
+
 Figures
 ~~~~~~~
 

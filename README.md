@@ -204,7 +204,12 @@ decap and taps left out, as many as the sign-off counts added.
 
 - Release 1.1's run reused a clone built at dc387f8 and moved to
   645afec rather than cloning 645afec afresh; the commits between change
-  no input of a layout stage, and make rebuilt nothing.
+  no input of a layout stage, and make rebuilt nothing. A fresh clone at
+  cb9e511 rebuilt tile, cluster and ECO (`make cluster-gds eco-gds`)
+  with DEFs and netlists byte-identical to the release run's and GDS
+  equal but for record dates (runs/release.rst, *Rebuild at cb9e511*);
+  a whole `make release-1.1` from an empty build at one commit has not
+  been run.
 - The ECO's LIMIT runs stand in the sign-off as a second bench, which
   counts for coverage and mutants but not at a release (the sign-off
   takes at most twelve runs in a bench); `make eco-bench-limit` and
