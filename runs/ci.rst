@@ -18,10 +18,12 @@ f02758e     0 to 7       37, three lanes                        1,695 s   all pa
 d84ca5e     all 15       37, six lanes                          1,167 s   all pass
 5c0e112     all 15       36, six lanes                          872 s     all pass
 cb9e511     0 to 7       36, six lanes sharing the eight cores  1,231 s   all pass
+ff77d92     all 15       36, six lanes                          961 s     all pass
 ==========  ===========  =====================================  ========  =========
 
 The CI run of the landing of 49f3c85, on the service's own machine,
-reported 1,418 s. On all 15 cores CI meets its aim since 5c0e112; on
+reported 1,418 s. On all 15 cores CI meets its aim since 5c0e112 (872
+and 961 s in two runs of the same lanes); on
 eight cores (``taskset -c 0-7 .ci/run``, where every lane has all eight)
 it is 31 s over it, the ECO cluster's bench taking 1,229 s.
 

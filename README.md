@@ -273,7 +273,8 @@ decap and taps left out, as many as the sign-off counts added.
   and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
 - CI meets its aim of 20 minutes on this machine's 15 cores: on a clean
-  clone at 5c0e112 the 36 checks passed in 872 s (14.5 minutes). Pinned
+  clone at 5c0e112 the 36 checks passed in 872 s (14.5 minutes), and
+961 s at ff77d92. Pinned
   to eight cores (cb9e511) they took 1,231 s, 31 s over the aim. Run one
   after another they had taken 39.8 minutes, and in three lanes 28.3 on
   eight cores and 27.8 on fifteen, one lane holding most of the
