@@ -78,34 +78,31 @@ lanes=(bench cluster layout tile_bench models simulation)
 # each lane's share of the cores, in fifteenths
 weights=(6 3 2 2 1 1)
 
-# core sets, from the cores this process may run on, split by the weights with at least one core a lane;
-# below twelve cores every lane has them all, since a lane of one core would hold up the flows and benches
+# core sets, from the cores this process may run on, split by the weights with at least one core a lane and
+# the cores that rounding leaves to the bench lane, the longest; below twelve cores every lane has them all,
+# since a lane of one core would hold up the flows and benches
 allowed=($(python3 -c 'import os; print(" ".join(str(c) for c in sorted(os.sched_getaffinity(0))))'))
 cores=${#allowed[@]}
 cpus_all=$(IFS=,; echo "${allowed[*]}")
 declare -A cpus
 if [ "$cores" -ge 12 ]; then
-    splits=($(python3 - "$cores" "${weights[@]}" <<'PY'
-import sys
-cores, weights = int(sys.argv[1]), [int(w) for w in sys.argv[2:]]
-shares = [max(1, cores * w // sum(weights)) for w in weights]
-# cores left over go to the lanes with the largest weight first; a shortfall is taken from them too
-order = sorted(range(len(weights)), key=lambda i: -weights[i])
-index = 0
-while sum(shares) != cores:
-    lane = order[index % len(order)]
-    if sum(shares) < cores:
-        shares[lane] += 1
-    elif shares[lane] > 1:
-        shares[lane] -= 1
-    index += 1
-print(" ".join(str(share) for share in shares))
-PY
-))
+    total=0
+    for weight in "${weights[@]}"; do
+        total=$(( total + weight ))
+    done
+    shares=()
+    given=0
+    for weight in "${weights[@]}"; do
+        share=$(( cores * weight / total ))
+        [ "$share" -ge 1 ] || share=1
+        shares+=("$share")
+        given=$(( given + share ))
+    done
+    shares[0]=$(( shares[0] + cores - given ))
     first=0
     for index in "${!lanes[@]}"; do
-        cpus[${lanes[$index]}]=$(IFS=,; echo "${allowed[*]:$first:${splits[$index]}}")
-        first=$(( first + splits[index] ))
+        cpus[${lanes[$index]}]=$(IFS=,; echo "${allowed[*]:$first:${shares[$index]}}")
+        first=$(( first + shares[index] ))
     done
 else
     for lane in "${lanes[@]}"; do
