@@ -45,8 +45,10 @@ The lanes
 ---------
 
 Since d84ca5e (``scripts/ci.sh``) the checks run in six lanes, each on
-its share of the allowed cores (weights 6, 3, 2, 2, 1 and 1 of 15; below
-twelve cores every lane has them all). A lane runs pinned, so that a
+its share of the allowed cores (weights 6, 3, 2, 2, 1 and 1 of 15, at
+least one core a lane, and since aebebb0 what rounding leaves goes to the
+bench lane; below twelve cores every lane has them all). Only 15 and
+eight cores were measured. A lane runs pinned, so that a
 sign-off or check command that its target starts unpinned stays on the
 lane's cores. The lane of the tile's and the cluster's placement checks
 waits for the placements of the cluster lane (``after:CHECK``); if that

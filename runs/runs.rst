@@ -259,3 +259,23 @@ figure that the stage does not have yet.
      - 0
      - die 416.88 x 297.00 um
      - 645afec, ``make release-1.1 CPUS=8-14 THREADS=8`` in a clean clone built at dc387f8
+   * - `eco_rebuild <release.rst>`_
+     - hisq_tile, hisq_cluster, hisq_cluster_iteration_limit
+     - fresh clone rebuilt to GDS in 1,516 s: DEFs and netlists of all three byte-identical to release 1.1's run, GDS equal but for record dates
+     - --
+     - --
+     - --
+     - --
+     - --
+     - unchanged
+     - cb9e511, ``make cluster-gds eco-gds CPUS=0-14 THREADS=8``
+   * - `ci_lanes <ci.rst>`_
+     - all
+     - CI on clean clones: three lanes 1,666 s on 15 cores; six lanes 1,167 s, then 872 s and 961 s with the early sign-off widened (36 checks pass); 1,231 s pinned to eight cores
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 49f3c85, d84ca5e, 5c0e112, ff77d92, cb9e511; ``.ci/run`` (``taskset -c 0-7`` for eight cores)
