@@ -19,6 +19,7 @@ d84ca5e     all 15       37, six lanes                          1,167 s   all pa
 5c0e112     all 15       36, six lanes                          872 s     all pass
 cb9e511     0 to 7       36, six lanes sharing the eight cores  1,231 s   all pass
 ff77d92     all 15       36, six lanes                          961 s     all pass
+aebebb0     all 15       36, six lanes                          962 s     all pass
 ==========  ===========  =====================================  ========  =========
 
 The CI run of the landing of 49f3c85, on the service's own machine,

@@ -271,11 +271,11 @@ figure that the stage does not have yet.
      - cb9e511, ``make cluster-gds eco-gds CPUS=0-14 THREADS=8``
    * - `ci_lanes <ci.rst>`_
      - all
-     - CI on clean clones: three lanes 1,666 s on 15 cores; six lanes 1,167 s, then 872 s and 961 s with the early sign-off widened (36 checks pass); 1,231 s pinned to eight cores
+     - CI on clean clones: three lanes 1,666 s on 15 cores; six lanes 1,167 s, then 872, 961 and 962 s with the early sign-off widened (36 checks pass); 1,231 s pinned to eight cores
      - --
      - --
      - --
      - --
      - --
      - --
-     - 49f3c85, d84ca5e, 5c0e112, ff77d92, cb9e511; ``.ci/run`` (``taskset -c 0-7`` for eight cores)
+     - 49f3c85, d84ca5e, 5c0e112, ff77d92, aebebb0, cb9e511; ``.ci/run`` (``taskset -c 0-7`` for eight cores)
