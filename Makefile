@@ -53,18 +53,20 @@ $(TILE_DIR)/synth/$(TILE).v: $(TILE_DIR)/stamps/synth
 tile-synth: $(TILE_DIR)/synth/$(TILE).v
 
 # layout stages, each from the checkpoint before it
-# $(call tile-stage,NAME,OUTPUT,INPUT CHECKPOINT,FILES,ENVIRONMENT)
+# $(call tile-stage,NAME,OUTPUT,INPUT CHECKPOINT,FILES,ENVIRONMENT[,SCRIPT]); the script is flow/NAME.tcl unless given
 define tile-stage
 $(TILE_DIR)/stamps/$(1): $(if $(3),$(TILE_DIR)/$(3).odb,$(TILE_DIR)/synth/$(TILE).v) $(4) $(FLOW_COMMON) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS)
 
 $(TILE_DIR)/$(2).odb: $(TILE_DIR)/stamps/$(1)
 	@mkdir -p $(TILE_DIR)/logs
-	$$(tile_layout) STAGE_INPUT=$(3) $(5) $$(LAYOUT) flow/$(1).tcl > $(TILE_DIR)/logs/$(1).log 2>&1 \
+	$$(tile_layout) STAGE_INPUT=$(3) $(5) $$(LAYOUT) $(or $(6),flow/$(1).tcl) > $(TILE_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 30 $(TILE_DIR)/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call tile-stage,floorplan,1_floorplan,,flow/floorplan.tcl $(TILE_SETTINGS)/floorplan.tcl $(TILE_SETTINGS)/scan.tcl))
+# the floorplan's script sizes the core from the synthesized area; a speed grade gives its own
+TILE_FLOORPLAN ?= flow/floorplan.tcl
+$(eval $(call tile-stage,floorplan,1_floorplan,,$(TILE_FLOORPLAN) $(TILE_SETTINGS)/floorplan.tcl $(TILE_SETTINGS)/scan.tcl,,$(TILE_FLOORPLAN)))
 $(eval $(call tile-stage,power_grid,2_power_grid,1_floorplan,flow/power_grid.tcl $(TILE_SETTINGS)/power_grid.tcl))
 $(eval $(call tile-stage,scan_swap,3_scan_swap,2_power_grid,flow/scan_swap.tcl $(TILE_SETTINGS)/scan.tcl))
 $(eval $(call tile-stage,place_global,4_place_global,3_scan_swap,flow/place_global.tcl $(TILE_SETTINGS)/place.tcl))
@@ -182,6 +184,7 @@ include flow/cluster.mk
 include flow/checks.mk
 include eco/eco.mk
 include eco/checks.mk
+include grade_1ghz/grade.mk
 
 # the picture in the README, of the placed cluster
 cluster-picture: $(CLUSTER_DIR)/6_place.odb $(TILE_VIEWS)/$(TILE).lef

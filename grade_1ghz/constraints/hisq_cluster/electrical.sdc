@@ -1,0 +1,5 @@
+# timing views are written without drivers, or every arc carries the clock driver's delay
+if {![info exists ::env(SDC_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
