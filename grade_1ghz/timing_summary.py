@@ -26,7 +26,6 @@ CLASSES = {
         ("reset", r"^(rst_n|cfg_rst_n)$|reset_sync"),
         ("port", r"^(link_|halo_|red_|reg_|scan_)"),
         ("tile boundary", r"^u_tile\d+/"),
-        ("SRAM read", r"^u_banks\..*(u_sram|sram)"),
         ("vector-unit multiplier", r"u_vector_unit\.g_lane\[\d+\]\.u_lane\.u_multiplier\."),
         ("vector unit", r"^u_vector_unit\."),
         ("feeder", r"^u_feeder\."),
@@ -63,7 +62,7 @@ def read_paths(path):
         launch = re.search(r"data arrival time", block)
         for line in block[:launch.start() if launch else len(block)].splitlines():
             match = PATH_LINE.match(line)
-            if match:
+            if match and match.group(2) not in ("in", "out", "inout"):
                 pin, master = match.groups()
                 masters[pin.rsplit("/", 1)[0]] = master
         paths.append({"start": start, "end": endpoint.group(1), "group": group.group(1).strip(),
@@ -77,8 +76,15 @@ def classify(level, group, *names):
         return "cfg_clk crossing"
     if group == "cfg_clk":
         return "register port on cfg_clk"
-    for name in names:
-        for label, pattern in CLASSES[level]:
+    end, start = names
+    if level == "cluster" and not re.search(CLASSES["cluster"][0][1] + "|" + CLASSES["cluster"][1][1], start + " " + end):
+        if re.search(r"^u_sram_\w+\.u_macro$", start):
+            return "SRAM read"
+        if re.search(r"^u_sram_\w+\.u_macro$", end):
+            return "SRAM address and write data"
+    # the first class that either end matches, so that a path from or to a port is a port's
+    for label, pattern in CLASSES[level]:
+        for name in names:
             if re.search(pattern, name):
                 # ports go by their bus: scan_out, red_sum_data and so on
                 bus = re.sub(r"\[.*$", "", name)
@@ -90,7 +96,7 @@ def vt_of(master):
     for suffix, flavor in (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")):
         if master.endswith("_ASAP7_75t" + suffix):
             return flavor
-    return "macro"
+    return master
 
 
 def main():

@@ -279,3 +279,23 @@ figure that the stage does not have yet.
      - --
      - --
      - 49f3c85, d84ca5e, 5c0e112, ff77d92, aebebb0, cb9e511; ``.ci/run`` (``taskset -c 0-7`` for eight cores)
+   * - `grade_1ghz_trial <grade_1ghz_trial.rst>`_
+     - hisq_tile at 1 GHz
+     - trial: release 1.1's RTL and flow at 1.000 ns in release 1.1's outline, to global routing
+     - +34.3 ps placed, +20.8 ps at global routes
+     - 0
+     - +12.0 ps at FF, global routes
+     - 0
+     - --
+     - die 96.12 x 48.06 um, 62.5% placed
+     - 8ec8168, ``make g1-trial g1-trial-route-global CPUS=0-7 THREADS=8``
+   * - `grade_1ghz_trial <grade_1ghz_trial.rst>`_
+     - hisq_cluster at 1 GHz
+     - trial: as the tile's, around release 1.1's tile; 38,728 hold buffers and a clock spread of 254 ps at global routes
+     - -36.4 ps placed, -278.7 ps at global routes
+     - -100.8 ps placed, -70.9 ns at global routes
+     - -58.6 ps at FF, global routes
+     - 0
+     - --
+     - die 416.88 x 297.00 um, 63.3% placed
+     - 8ec8168, ``make g1-trial g1-trial-route-global CPUS=0-7 THREADS=8``
