@@ -725,3 +725,137 @@ between them, and each 16 um pad feeds the M9 straps under it at points
 4 um apart; ``signoff/hisq_cluster.bumps.toml`` lists these points for
 the drop analysis. The drop limit is 0.5% in the tile and 1.5% in the
 cluster, which add to the 2% of each rail.
+
+Speed grade at 1 GHz
+--------------------
+
+Release 2.0 is the same cluster with its core clock at 1.000 ns at SS
+(0.63 V, 100 C), as a drop-in for release 1.1 in the chip's floorplan.
+Everything else stands as specified above: the function of release 1.1,
+LIMIT included, bit-exact against the model; cfg_clk at 200 MHz and scan
+shift at 100 MHz; the uncertainties, the on-chip variation and the hold
+corners; full scan and clock gating; the port budgets in nanoseconds,
+from the clock's mean arrival; the drop, layer, Vt-mix and cell limits;
+at most 21,500 cycles an iteration and 18 cycles from the last outer-pass
+beat to red_sum; the bars on the SRAM and tile clock pins and on port
+skew; release 1.1's outlines, ports, pin shapes and pin order at both
+levels (*Frozen outline*), and channels of at most 10 um.
+
+The speed grade is built from RTL, not as an ECO. Its RTL is release
+1.1's patched RTL with only the changes that a path report calls for,
+as one patch with a reason for each hunk. Its constraints are the
+release's with the core period at 1.000 ns; its flow is the release's,
+with its own settings where its runs show the need. The tile's port
+budgets stay a split of the period between the levels: the cluster takes
+0.60 ns each way for the channels and their repeaters, which leaves the
+tile 0.365 ns after uncertainty.
+
+Trial
+~~~~~
+
+Release 1.1's RTL and flow, unchanged but for the period and the tile's
+fixed outline, were placed at 1.000 ns and carried on to global routing
+(run record *Speed grade at 1 GHz, trial*). At placement, with ideal
+clocks, the tile met 1 GHz by 34 ps and the cluster missed it by 36 ps,
+on a scan output and the reduction sum outputs; its internal paths were
+within 4 ps. The tile kept its margin through the clock tree and global
+routing (+20.8 ps). The cluster fell to -279 ps at global routing:
+
+- its hold repair at global routing inserted 23,012 buffers after the
+  setup repair had taken out 5,223, and the congestion detoured clock
+  nets, so that the registers' clock arrivals, 25 ps apart after the
+  tree, spread over 254 ps; most of the worst setup misses at global
+  routing are that spread;
+- the SRAM address path from the sequencer, in the centre slot, to the
+  SRAM band runs about 1.04 ns of data path by itself: 430 ps of address
+  logic and 700 ps of buffers across the die;
+- the ports fall short as release 1.0's hand-off check foretold.
+
+Budgets
+~~~~~~~
+
+Each class of path has a budget at global routing, which leaves room for
+what detailed routing, extraction and flat timing take (4 to 6 ps of
+hold inside a tile, *HISQ cluster integration notes*), and a means that
+closes it. Setup budgets are slack at SS after 35 ps of uncertainty;
+the SRAM and tile clock pins keep their 20 ps bar.
+
+==============================  ==================  ==================  ===========================================
+class                           trial, placed       budget, global      what closes it
+                                                    routes
+==============================  ==================  ==================  ===========================================
+tile multiply-accumulate and    +34.3 ps            +15 ps              the release's flow; repair's own Vt and
+normalizer                                                              sizing
+cluster clock tree              25 ps spread at     60 ps spread of     LVT clock buffers (less insertion, so less
+                                the tree            the registers       of it under on-chip variation), the hold
+                                                                        repair kept small (next row)
+cluster hold repair             15,716 + 23,012     at most 15,000      a tree that global routing does not move;
+                                buffers             buffers at global   setup repair that keeps hold buffers
+                                                    routes
+vector unit: multipliers and    -4.0 ps             +10 ps              the tree's spread; Vt and sizing from
+dot sum                                                                 synthesis on (a lower leakage price)
+feeder and gather               -2.6 ps             +10 ps              as the vector unit; then placement
+SRAM address and write data     +16.3 ps            +10 ps              an SRAM input register beside the band
+                                (-279 ps routed)                        (RTL change 1) if Vt, sizing and the tree
+                                                                        leave it short
+ports: link, halo, reduction,   -36.4 ps            0 at the mean       port registers at the edge; an input
+scan                                                arrival             register for the link stream (RTL change
+                                                                        2) if its clock gates' enables stay short
+cfg_clk crossings               +634.5 ps           0                   nothing: the bound is one core period,
+                                                                        now 1.000 ns
+==============================  ==================  ==================  ===========================================
+
+Vt and sizing come first. The release's mix is far from the limits (tile
+2.1% SLVT and 92.0% RVT after recovery, the top's own cells 5.7% and
+90.9%), and the trial's placement repair already took the tile to 8.9%
+SLVT and 32.7% LVT. Synthesis prices leakage at 0.3 in the release; the
+speed grade lowers the price where its paths need faster cells from the
+start, and keeps recovery after the ECO, which swaps back whatever has
+slack. SLVT stays under 28% and RVT over 30% of each level's cells.
+
+RTL changes
+~~~~~~~~~~~
+
+Only where a path report shows logic that Vt, sizing, placement and the
+tree can't reach. Each has its stage, its cost in cycles and what it
+changes of the timing that the specification states.
+
+1. SRAM input register. The address, enables and write data of each SRAM
+   pass a register beside the SRAM band. Stage: between the banks' muxes
+   and the SRAMs. Cost: one cycle on every SRAM access. A request served
+   in cycle ``c`` is then read at the end of ``c + 1`` and its hop starts
+   in ``c + 4``, so the gather's window before each hop is one cycle
+   shorter and the model's stall count rises; halo_out offers a word in
+   ``c + 3``; the vector passes' write follows its read one cycle later,
+   and a hop pass starts one cycle later after the writes of the pass
+   before it. Outer-pass latency: the p word of the mass hop is read a
+   cycle earlier relative to its use and waits in the p FIFO, so the 18
+   cycles to red_sum do not change. The iteration grows by the
+   transitions (four a pass at most) and by the added stalls, which the
+   model counts before the change is made; it must stay under 21,500.
+   LIMIT's acting cycle, two cycles before an iteration's last, is kept
+   in cycles; the host's window ``W`` is counted with the shortest
+   iteration ``I`` of the speed grade, in cycles at 1 GHz.
+2. Link input register. link_valid and link_data pass a register at the
+   south edge before the skid buffer, which grows by one word so that
+   link_ready, taken from its fill a cycle earlier, keeps the stream's
+   rate. Cost: one cycle at the start of each hop pass. The link stream's
+   protocol at the port does not change.
+
+The reduction round trip, counted at the port in cycles, and the
+crossing of a register access through its synchronizers do not change in
+cycles; at 1 GHz each clk cycle is 1.000 ns, so the copy of a command is
+taken at most 5.0 ns after the request level rises, and five clk periods
+stay shorter than two cfg_clk periods (10 ns), as *Register port*
+requires.
+
+Closure
+~~~~~~~
+
+Each attempt is judged at placement or global routing by the worst
+paths, the clock arrivals and the congestion map, and each justified fix
+goes into the next run. If 1 GHz is still missed after three different,
+well-founded attempts, the best figure and the paths that limit it stand
+in the README's open items and on the pending list, and the rest of the
+release goes on. The attempts and their figures are recorded in the run
+record *Speed grade at 1 GHz, closure*.

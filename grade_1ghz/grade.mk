@@ -110,3 +110,114 @@ g1-outline-extract-fault:
 	! python3 grade_1ghz/extract_outline.py --def $(G1)/outline/no_pins.def --source fault --out $(G1)/outline/fault.def \
 	    > $(G1)/outline/fault.log 2>&1
 	grep "^FAIL .*no_pins.def: no header, die area, rows, whole PINS section or logic cell" $(G1)/outline/fault.log
+
+# The speed grade's own build: its settings (grade_1ghz/settings, the release's with the changes that its
+# runs call for), and the synthesis's leakage price, in build/grade_1ghz/tile and build/grade_1ghz/cluster.
+# Any release target of a level runs on it as g1-tile-NAME or g1-cluster-NAME (g1-tile-place, g1-tile-gds,
+# g1-cluster-global-route, ...).
+G1_TILE_DIR := $(G1)/tile
+G1_CLUSTER_DIR := $(G1)/cluster
+G1_TILE_SETTINGS := grade_1ghz/settings/$(TILE)
+G1_CLUSTER_SETTINGS := grade_1ghz/settings/$(CLUSTER)
+G1_TILE_LEAK_PRICE ?= $(SYNTH_LEAK_PRICE)
+G1_CLUSTER_LEAK_PRICE ?= $(SYNTH_LEAK_PRICE)
+G1_TILE_VIEW_FILES := $(foreach view,.lef _ss.lib _ff.lib _tt.lib,$(G1_TILE_DIR)/views/$(TILE)$(view))
+# the tile on four threads, whatever the cluster takes, so that its stages are the same in each call
+G1_TILE_THREADS ?= 4
+
+g1-tile-%: g1-sources
+	$(MAKE) $(call g1-tile,$(G1_TILE_DIR),$(G1_TILE_SETTINGS),$(SYNTH_TOOL)) SYNTH_LEAK_PRICE=$(G1_TILE_LEAK_PRICE) \
+	    THREADS=$(G1_TILE_THREADS) tile-$*
+
+# The cluster's stages are the grade's own rules, so that a stage can take a script of the grade's in place of
+# the release's (G1_SCRIPT_NAME); they call the release's scripts otherwise, with the grade's folder, settings,
+# constraints and tile views. The tile's views come from its own make call.
+G1_CLUSTER_RTL = $(filter-out %/$(TILE).sv,$(call design_files,$(G1_CLUSTER_DESIGN)))
+G1_TILE_VIEWS := $(G1_TILE_DIR)/views
+G1_CLUSTER_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(G1_TILE_VIEWS)/$(TILE).lef
+G1_CLUSTER_MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(G1_TILE_VIEWS)/$(TILE)_ss.lib
+G1_CLUSTER_FLOW_COMMON := flow/load.tcl flow/procs.tcl flow/cluster/procs.tcl $(G1_CLUSTER_SETTINGS)/macros.tcl \
+	$(G1_CLUSTER_CONSTRAINTS) $(G1_CLUSTER_MACRO_LEF) $(G1_CLUSTER_MACRO_LIBERTY)
+G1_CLUSTER_LATE_COMMON := flow/cluster/load.tcl $(G1_CLUSTER_SETTINGS)/floorplan.tcl $(G1_CLUSTER_SETTINGS)/place.tcl \
+	$(G1_TILE_VIEWS)/$(TILE)_ff.lib
+g1_cluster_layout = DESIGN=$(CLUSTER) BUILD=$(G1_CLUSTER_DIR) SETTINGS=$(G1_CLUSTER_SETTINGS) SDC=$(G1_CLUSTER_SDC) \
+	SDC_MODE=layout TILE_VIEWS=$(G1_TILE_VIEWS)
+
+# Only in the top make call: in the calls of the release's targets on the grade's folders (the tile's, and the
+# cluster's later targets) these paths are the release's own rules.
+ifneq ($(TILE_DIR),$(G1_TILE_DIR))
+ifneq ($(CLUSTER_DIR),$(G1_CLUSTER_DIR))
+$(G1_TILE_DIR)/12_final.odb: g1-sources FORCE
+	$(MAKE) g1-tile-finish
+
+$(G1_TILE_VIEW_FILES) &: $(G1_TILE_DIR)/12_final.odb
+	$(MAKE) g1-tile-views
+
+$(G1_CLUSTER_DIR)/stamps/synth: $(G1_SRC)/.applied $(G1_CLUSTER_DESIGN) tools/synth.tcl $(G1_CLUSTER_CONSTRAINTS) \
+	$(G1_CLUSTER_MACRO_LIBERTY) FORCE
+	@$(STAMP) $@ $(filter-out FORCE $(G1_SRC)/.applied,$^) $(G1_SRC)/rtl -- $(SYNTH_TOOL) $(THREADS) $(SYNTH_EFFORT) \
+	    $(G1_CLUSTER_LEAK_PRICE) $(G1_CLUSTER_RTL)
+
+$(G1_CLUSTER_DIR)/synth/$(CLUSTER).v: $(G1_CLUSTER_DIR)/stamps/synth
+	@mkdir -p $(G1_CLUSTER_DIR)/logs
+	SYNTH_TOP=$(CLUSTER) SYNTH_RESET="rst_n cfg_rst_n" SYNTH_OUT=$(G1_CLUSTER_DIR)/synth \
+	SYNTH_RTL="$(G1_CLUSTER_RTL)" SYNTH_SDC=$(G1_CLUSTER_SDC) SDC_MODE=layout \
+	SYNTH_MACRO_LIBERTY="$(G1_CLUSTER_MACRO_LIBERTY)" SYNTH_MACRO_LEF="$(G1_CLUSTER_MACRO_LEF)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(G1_CLUSTER_LEAK_PRICE) \
+	    $(SYNTHESIZE) > $(G1_CLUSTER_DIR)/logs/synth.log 2>&1 || { tail -n 30 $(G1_CLUSTER_DIR)/logs/synth.log; exit 1; }
+
+# $(call g1-cluster-stage,NAME,OUTPUT,INPUT CHECKPOINT,RELEASE SCRIPT,FILES,ENVIRONMENT)
+g1-script = $(or $(G1_SCRIPT_$(1)),$(2))
+define g1-cluster-stage
+$(G1_CLUSTER_DIR)/stamps/$(1): $(if $(3),$(G1_CLUSTER_DIR)/$(3).odb,$(G1_CLUSTER_DIR)/synth/$(CLUSTER).v) \
+	$(call g1-script,$(1),$(4)) $(5) $(G1_CLUSTER_FLOW_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS) $(6)
+
+$(G1_CLUSTER_DIR)/$(2).odb: $(G1_CLUSTER_DIR)/stamps/$(1)
+	@mkdir -p $(G1_CLUSTER_DIR)/logs
+	$$(g1_cluster_layout) $(6) STAGE_INPUT=$(3) $$(LAYOUT) $(call g1-script,$(1),$(4)) > $(G1_CLUSTER_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -n 30 $(G1_CLUSTER_DIR)/logs/$(1).log; exit 1; }
+endef
+
+G1S := $(G1_CLUSTER_SETTINGS)
+G1_SCRIPT_place_global ?= grade_1ghz/flow/place_global.tcl
+$(eval $(call g1-cluster-stage,floorplan,1_floorplan,,flow/cluster/floorplan.tcl,$(G1S)/floorplan.tcl))
+$(eval $(call g1-cluster-stage,power_grid,2_power_grid,1_floorplan,flow/cluster/power_grid.tcl,$(G1S)/floorplan.tcl $(G1S)/power_grid.tcl))
+$(eval $(call g1-cluster-stage,scan_swap,3_scan_swap,2_power_grid,flow/scan_swap.tcl,$(G1S)/scan.tcl))
+$(eval $(call g1-cluster-stage,place_global,4_place_global,3_scan_swap,flow/place_global.tcl,$(G1S)/place.tcl))
+$(eval $(call g1-cluster-stage,scan_stitch,5_scan_stitch,4_place_global,flow/cluster/scan_stitch.tcl,$(G1S)/scan.tcl))
+$(eval $(call g1-cluster-stage,place_detail,6_place,5_scan_stitch,flow/place_detail.tcl,$(G1S)/place.tcl $(G1S)/floorplan.tcl))
+$(eval $(call g1-cluster-stage,cts,7_cts,6_place,flow/cluster/cts.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/cts.tcl $(CTS_HOOK),STAGE_HOOK=$(CTS_HOOK)))
+$(eval $(call g1-cluster-stage,global_route,8_global_route,7_cts,flow/cluster/global_route.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call g1-cluster-stage,route,9_route,8_global_route,flow/cluster/route.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call g1-cluster-stage,eco,10_eco,9_route,flow/cluster/eco.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call g1-cluster-stage,recover,11_recover,10_eco,flow/cluster/recover.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
+$(eval $(call g1-cluster-stage,finish,12_final,11_recover,flow/cluster/finish.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl $(FINISH_HOOK),CLOCK_TREE_BUILT=1 STAGE_HOOK=$(FINISH_HOOK)))
+endif
+endif
+
+.PHONY: g1-cluster-synth g1-cluster-place g1-cluster-cts g1-cluster-global-route g1-cluster-route g1-cluster-finish
+g1-cluster-synth: g1-sources $(G1_CLUSTER_DIR)/synth/$(CLUSTER).v
+g1-cluster-place: g1-sources $(G1_CLUSTER_DIR)/6_place.odb
+g1-cluster-cts: g1-sources $(G1_CLUSTER_DIR)/7_cts.odb
+g1-cluster-global-route: g1-sources $(G1_CLUSTER_DIR)/8_global_route.odb
+g1-cluster-route: g1-sources $(G1_CLUSTER_DIR)/9_route.odb
+g1-cluster-finish: g1-sources $(G1_CLUSTER_DIR)/12_final.odb
+
+# the release's later targets on the grade's cluster, its final database and the tile's files taken as they are
+G1_CLUSTER_BUILT := $(G1_CLUSTER_DIR)/12_final.odb $(G1_CLUSTER_DIR)/10_eco.odb $(G1_TILE_VIEW_FILES) \
+	$(G1_TILE_DIR)/12_final.odb $(G1_TILE_DIR)/10_eco.odb $(G1_TILE_DIR)/$(TILE).gds
+g1-cluster-release-%: g1-cluster-finish
+	$(MAKE) g1-tile-gds
+	$(MAKE) $(call g1-cluster,$(G1_CLUSTER_DIR),$(G1_CLUSTER_SETTINGS),$(SYNTH_TOOL),$(G1_TILE_DIR)) \
+	    $(addprefix -o ,$(G1_CLUSTER_BUILT)) cluster-$*
+
+# the speed grade's own build in the plan's terms, at placement and at global routing
+.PHONY: g1-report-place g1-report-route-global
+g1-report-place:
+	$(call g1-timing,tile,$(TILE),$(G1_TILE_DIR),6_place,$(G1_TILE_SETTINGS),$(G1_TILE_SDC),flow/load.tcl,placement,$(G1)/timing/place/tile)
+	$(call g1-timing,cluster,$(CLUSTER),$(G1_CLUSTER_DIR),6_place,$(G1_CLUSTER_SETTINGS),$(G1_CLUSTER_SDC),flow/load.tcl,placement,$(G1)/timing/place/cluster,TILE_VIEWS=$(G1_TILE_DIR)/views)
+
+g1-report-route-global:
+	$(call g1-timing,tile,$(TILE),$(G1_TILE_DIR),8_route_global,$(G1_TILE_SETTINGS),$(G1_TILE_SDC),flow/load.tcl,global_routing,$(G1)/timing/route_global/tile,CLOCK_TREE_BUILT=1)
+	$(call g1-timing,cluster,$(CLUSTER),$(G1_CLUSTER_DIR),8_global_route,$(G1_CLUSTER_SETTINGS),$(G1_CLUSTER_SDC),flow/cluster/load.tcl,global_routing,$(G1)/timing/route_global/cluster,TILE_VIEWS=$(G1_TILE_DIR)/views CLOCK_TREE_BUILT=1)
