@@ -766,9 +766,11 @@ routing (+20.8 ps). The cluster fell to -279 ps at global routing:
   nets, so that the registers' clock arrivals, 25 ps apart after the
   tree, spread over 254 ps; most of the worst setup misses at global
   routing are that spread;
-- the SRAM address path from the sequencer, in the centre slot, to the
-  SRAM band runs about 1.04 ns of data path by itself: 430 ps of address
-  logic and 700 ps of buffers across the die;
+- the SRAM address path from the sequencer's vector index, in the west
+  of the logic strip, to the p2 and p3 SRAMs runs about 1.14 ns of data
+  path by itself: 480 ps in the register and its address logic and
+  650 ps in twelve buffers, most of them along the strip and up the
+  pair's channel;
 - the ports fall short as release 1.0's hand-off check foretold.
 
 Budgets
@@ -828,19 +830,22 @@ changes of the timing that the specification states.
    shorter and the model's stall count rises; halo_out offers a word in
    ``c + 3``; the vector passes' write follows its read one cycle later,
    and a hop pass starts one cycle later after the writes of the pass
-   before it. Outer-pass latency: the p word of the mass hop is read a
-   cycle earlier relative to its use and waits in the p FIFO, so the 18
-   cycles to red_sum do not change. The iteration grows by the
-   transitions (four a pass at most) and by the added stalls, which the
-   model counts before the change is made; it must stay under 21,500.
+   before it. Outer-pass latency: no SRAM access lies on the chain, and
+   the p word of the mass hop still reaches the p FIFO before its hop
+   starts, so the 18 cycles to red_sum do not change. The iteration
+   grows by the transitions (four a pass at most) and by the added
+   stalls, which the model counts before the change is made; it must
+   stay under 21,500.
    LIMIT's acting cycle, two cycles before an iteration's last, is kept
    in cycles; the host's window ``W`` is counted with the shortest
    iteration ``I`` of the speed grade, in cycles at 1 GHz.
 2. Link input register. link_valid and link_data pass a register at the
    south edge before the skid buffer, which grows by one word so that
    link_ready, taken from its fill a cycle earlier, keeps the stream's
-   rate. Cost: one cycle at the start of each hop pass. The link stream's
-   protocol at the port does not change.
+   rate. Cost: one cycle at the start of each hop pass. The handshake at
+   the port does not change, but the cluster holds four link words ahead
+   of the array instead of three: link word ``b + 4``, not ``b + 3``, is
+   taken in the second cycle after beat ``b`` advances.
 
 The reduction round trip, counted at the port in cycles, and the
 crossing of a register access through its synchronizers do not change in

@@ -138,9 +138,11 @@ port red_sum_data              -89.4 ps   u_dot_sum.running[18] to red_sum_data[
 cfg_clk crossings              +654.9 ps  u_cfg_side.mass[7] to u_core_side.config_mass[7]
 =============================  =========  ================================================================
 
-The SRAM address path runs 1.04 ns from the sequencer's register: about
-430 ps of address logic in the sequencer, then 700 ps of buffers across
-the die to the SRAM band in the north, most SLVT already. It is the one
+The SRAM address path runs 1.14 ns from the clock pin of the
+sequencer's vector index, in the west of the logic strip, to the p2 and
+p3 SRAMs: about 480 ps in the register and its address logic, then
+650 ps in twelve buffers along the strip and up the pair's channel, most
+SLVT already. It is the one
 class whose data path alone, without skew, exceeds the period.
 
 What the trial shows
@@ -153,7 +155,7 @@ What the trial shows
   spread the clock over 254 ps. The first fix is the clock tree and the
   hold repair, before any RTL change.
 - The sequencer's SRAM address path needs more than the period by itself
-  (about 1.04 ns of data path); Vt and sizing are already spent on it.
+  (about 1.14 ns of data path); Vt and sizing are already spent on it.
 - The ports fall short as the hand-off check foretold: link_valid into
   the link slots' clock gates, halo_out, the reduction port and the scan
   ports.
