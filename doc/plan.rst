@@ -836,6 +836,15 @@ changes of the timing that the specification states.
    grows by the transitions (four a pass at most) and by the added
    stalls, which the model counts before the change is made; it must
    stay under 21,500.
+   The review of this plan (*Design review*, Speed grade review, G1 and
+   G2) showed that the change alone takes an iteration over 21,500
+   cycles twice over: halo_out, two cycles from read to held word, then
+   sends three words in four cycles, and the gather's shorter window
+   raises the model's stalls from 138 to 468 beats. Change 1 therefore
+   comes with a third word held behind halo_out's port register and a
+   third place in each tile's neighbor buffer, with which the model
+   gives 21,223 cycles at a halo round trip of 24 (it does not model
+   halo_out's credit, which only the bench's workload figure will show).
    LIMIT's acting cycle, two cycles before an iteration's last, is kept
    in cycles; the host's window ``W`` is counted with the shortest
    iteration ``I`` of the speed grade, in cycles at 1 GHz.

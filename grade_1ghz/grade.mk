@@ -181,6 +181,7 @@ endef
 
 G1S := $(G1_CLUSTER_SETTINGS)
 G1_SCRIPT_place_global ?= grade_1ghz/flow/place_global.tcl
+G1_SCRIPT_place_detail ?= grade_1ghz/flow/place_detail.tcl
 $(eval $(call g1-cluster-stage,floorplan,1_floorplan,,flow/cluster/floorplan.tcl,$(G1S)/floorplan.tcl))
 $(eval $(call g1-cluster-stage,power_grid,2_power_grid,1_floorplan,flow/cluster/power_grid.tcl,$(G1S)/floorplan.tcl $(G1S)/power_grid.tcl))
 $(eval $(call g1-cluster-stage,scan_swap,3_scan_swap,2_power_grid,flow/scan_swap.tcl,$(G1S)/scan.tcl))
@@ -221,3 +222,22 @@ g1-report-place:
 g1-report-route-global:
 	$(call g1-timing,tile,$(TILE),$(G1_TILE_DIR),8_route_global,$(G1_TILE_SETTINGS),$(G1_TILE_SDC),flow/load.tcl,global_routing,$(G1)/timing/route_global/tile,CLOCK_TREE_BUILT=1)
 	$(call g1-timing,cluster,$(CLUSTER),$(G1_CLUSTER_DIR),8_global_route,$(G1_CLUSTER_SETTINGS),$(G1_CLUSTER_SDC),flow/cluster/load.tcl,global_routing,$(G1)/timing/route_global/cluster,TILE_VIEWS=$(G1_TILE_DIR)/views CLOCK_TREE_BUILT=1)
+
+# Constraints and taps of both levels before routing, by the sign-off's early run
+.PHONY: g1-tile-early g1-cluster-early
+g1-tile-early:
+	$(MAKE) g1-tile-place
+	$(PIN) signoff run signoff/$(TILE)_1ghz.toml --early $(G1_TILE_DIR)/6_place.def --out build/signoff_early_g1_tile
+
+g1-cluster-early: g1-cluster-place
+	$(PIN) signoff run signoff/$(CLUSTER)_1ghz.toml --early $(G1_CLUSTER_DIR)/6_place.def --out build/signoff_early_g1_cluster
+
+# the timing summary refuses a report folder that lacks a file, and a path that fits no class
+.PHONY: g1-timing-summary-fault
+g1-timing-summary-fault:
+	@rm -rf $(G1)/summary_fault && mkdir -p $(G1)/summary_fault/missing $(G1)/summary_fault/unclassed
+	! python3 grade_1ghz/timing_summary.py --level tile --report $(G1)/summary_fault/missing > $(G1)/summary_fault/missing.log 2>&1
+	grep -q "^FAIL .*summary.txt is missing" $(G1)/summary_fault/missing.log
+	cp -r tests/cases/grade_1ghz_summary/. $(G1)/summary_fault/unclassed/
+	! python3 grade_1ghz/timing_summary.py --level tile --report $(G1)/summary_fault/unclassed > $(G1)/summary_fault/unclassed.log 2>&1
+	grep "^FAIL a path from .* fits no class" $(G1)/summary_fault/unclassed.log

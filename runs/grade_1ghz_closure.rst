@@ -103,3 +103,84 @@ repair needs a quarter of the trial's buffers. What is left is long
 wires across the die (the multiplier operands, the sequencer's beat
 count into the SRAMs and the gather, the tiles' scan outputs) and ports
 that enter clock gates or leave from registers far from their pins.
+
+Attempt 2: placement aimed past the losses after it
+---------------------------------------------------
+
+Reason: attempt 1's worst paths at global routing are long wires between
+registers that placement set far apart, and the cluster lost 50 to 90 ps
+from placement to global routing. Placement repair aims 20 ps past zero
+in the release.
+
+Change, on attempt 1: placement repair aims 60 ps past zero
+(``grade_1ghz/settings/hisq_cluster/place.tcl``), and timing-driven global
+placement weights the nets of 20% of the endpoints instead of 10% and
+times the ports against the tree's latency
+(``grade_1ghz/flow/place_global.tcl``, options from the settings).
+Command, on eight threads, at 7078b2c with those changes::
+
+    make g1-cluster-global-route CPUS=0-7 THREADS=8 G1_CLUSTER_LEAK_PRICE=0.05
+    make g1-report-place g1-report-route-global CPUS=0-7 THREADS=8
+
+=============================================  ================  ================
+figure                                         attempt 1         attempt 2
+=============================================  ================  ================
+setup WNS at SS, placed                        -80.0 ps          -78.5 ps
+endpoints under 0, placed                      51                7
+worst internal class, placed                   -52.4 ps          -0.4 ps
+register arrivals at SS, global routes,        412.4 to 460.1    405.8 to 449.1
+before repair
+buffers removed by setup repair / hold         3,487 / 5,312     7,411 / 5,806
+buffers, global routes
+register arrivals at SS, global routes         417.5 to 503.6    419.7 to 584.4
+setup WNS at SS, global routes                 -129.8 ps         -222.5 ps
+setup TNS at SS, global routes                 -6.4 ns           -11.7 ns
+endpoints under 0, global routes               193               297
+=============================================  ================  ================
+
+Placement met its aim: only the tiles' scan outputs missed, and the
+internal paths were within 0.4 ps. Global routing lost it again. Its
+repair spread the clock arrivals from 43 to 165 ps, and the worst paths
+are ports and the paths of the branches that came out late: the tiles'
+scan outputs (-222.5 ps), the link stream's data and valid into the link
+slots (-150.2 and -134.6 ps), lane 1's multiplier operands (-127.8 ps),
+halo_in's valid and ready (-120.0 and -110.4 ps). The 288 registers that
+arrive after 500 ps at SS all hang on three gated branches of the link
+and tile slots; the path of one shows the RTL's clock gate, an ICGx1,
+driving its branch's wire at 121 ps of slew and 83 ps of delay.
+
+Attempt 3: stronger clock gates
+-------------------------------
+
+Reason: in attempt 2 the late branches at global routing hang on the
+RTL's ICGx1 gates, which drive their branches' wires at up to 121 ps of
+slew.
+
+Change, on attempt 2: before repair, detailed placement swaps each of the
+167 ICGx1 (RVT) gates for ICGx3 LVT, a cell with the same pins
+(``grade_1ghz/flow/place_detail.tcl``; ``clock_gate_master`` in the
+settings). Command as for attempt 2, at d8914c3 with that change.
+
+=============================================  ================  ================
+figure                                         attempt 2         attempt 3
+=============================================  ================  ================
+setup WNS at SS after the tree (flow's own)    -118.2 ps         -118.6 ps
+hold buffers, tree                             10,696            7,575
+register arrivals at SS, global routes,        405.8 to 449.1    411.3 to 471.1
+before repair
+setup WNS at SS, global routes, before         -103.7 ps         -96.6 ps
+repair (flow's own)
+overflow before the last reroute of the        not recorded      159,152
+global-route stage
+setup WNS at SS, global routes                 -222.5 ps         -1,828.8 ps
+setup TNS at SS, global routes                 -11.7 ns          -396.9 ns
+=============================================  ================  ================
+
+The gates helped up to global routing: fewer hold buffers after the tree
+and the best slack before the global-route stage's repair of the four
+attempts. The repair then left an overflow of 159,152 for the final
+reroute, which took it away by detours: the paths from the link buffer's
+count to its slots, from the tiles to the results registers and from the
+sequencer to the tiles run 0.7 to 1.8 ns late. The detours, not the
+gates, made the result; attempt 4 takes the gates without attempt 2's
+placement changes, to tell which.

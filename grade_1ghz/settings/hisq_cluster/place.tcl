@@ -1,12 +1,10 @@
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 
-# Setup repair before the clock tree aims this far past zero, in ps. At 1 GHz the cluster loses 50 to 90 ps
-# from placement to global routing (run record "Speed grade at 1 GHz, closure"), so placement aims further
-# than the release's 20 ps.
-set setup_margin 60
+# setup repair before the clock tree aims this far past zero, in ps; the 60 ps of attempt 2 cost more at
+# global routing than they gained (run record "Speed grade at 1 GHz, closure")
+set setup_margin 20
 
-# Timing-driven placement weights the nets of more endpoints near the worst (20% in place of 10%): the
-# misses left at global routing are long wires between registers that placement set far apart, and times
-# the ports against the tree's latency.
-set place_global_options {-timing_driven_nets_percentage 20 -virtual_cts}
+# The clock gates of the RTL (ICGx1, RVT) are swapped to this master before repair: the branches behind them
+# were the late ones at global routing, the gate driving its branch's wire at 120 ps of slew.
+set clock_gate_master ICGx3_ASAP7_75t_L
