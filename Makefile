@@ -227,4 +227,4 @@ release-checks:
 # what several lanes of the continuous integration read, built once before they start: the patched copies
 # and the simulator's file lists of both benches
 .PHONY: ci-sources
-ci-sources: eco-sources $(SIM_DIR)/files.f $(ECO_SIM_DIR)/files.f
+ci-sources: eco-sources $(SIM_DIR)/files.f $(ECO_SIM_DIR)/files.f g1-sources

@@ -120,7 +120,8 @@ G1_CLUSTER_DIR := $(G1)/cluster
 G1_TILE_SETTINGS := grade_1ghz/settings/$(TILE)
 G1_CLUSTER_SETTINGS := grade_1ghz/settings/$(CLUSTER)
 G1_TILE_LEAK_PRICE ?= $(SYNTH_LEAK_PRICE)
-G1_CLUSTER_LEAK_PRICE ?= $(SYNTH_LEAK_PRICE)
+# the cluster's longest logic mapped to faster cells from synthesis on (closure, attempt 1)
+G1_CLUSTER_LEAK_PRICE ?= 0.05
 G1_TILE_VIEW_FILES := $(foreach view,.lef _ss.lib _ff.lib _tt.lib,$(G1_TILE_DIR)/views/$(TILE)$(view))
 # the tile on four threads, whatever the cluster takes, so that its stages are the same in each call
 G1_TILE_THREADS ?= 4

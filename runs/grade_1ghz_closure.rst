@@ -184,3 +184,66 @@ count to its slots, from the tiles to the results registers and from the
 sequencer to the tiles run 0.7 to 1.8 ns late. The detours, not the
 gates, made the result; attempt 4 takes the gates without attempt 2's
 placement changes, to tell which.
+
+Attempt 4: stronger clock gates on attempt 1
+--------------------------------------------
+
+Reason: to tell whether attempt 3's collapse came from the gates or from
+attempt 2's placement.
+
+Change: attempt 1's placement (repair 20 ps past zero, the release's
+global placement options) with attempt 3's ICGx3 LVT gates. Command as
+before, at 75ba669 with that setting.
+
+=============================================  ================  ================
+figure                                         attempt 1         attempt 4
+=============================================  ================  ================
+setup WNS at SS after the tree (flow's own)    -121.0 ps         -120.1 ps
+hold buffers, tree                             10,012            8,594
+register arrivals at SS, global routes,        412.4 to 460.1    417.2 to 467.0
+before repair
+buffers removed by setup repair / hold         3,487 / 5,312     6,591 / 5,350
+buffers, global routes
+overflow before the last reroute               27,679            50,795
+register arrivals at SS, global routes         417.5 to 503.6    425.1 to 527.0
+setup WNS at SS, global routes                 -129.8 ps         -256.3 ps
+setup TNS at SS, global routes                 -6.4 ns           -19.0 ns
+endpoints under 0, global routes               193               519
+=============================================  ================  ================
+
+The gates again cut the hold buffers after the tree, and again the
+global-route stage's repair, with twice attempt 1's overflow before its
+last reroute, left the routes longer: the worst paths are the tiles'
+scan outputs (-256.3 ps), the link stream into the link slots (-211.1 ps)
+and the link buffer's count into its slots (-195.3 ps). The gates stay
+out; attempt 1's settings are the speed grade's.
+
+Where the cluster stands
+------------------------
+
+Attempt 1 is the best of the four: -129.8 ps of setup at SS at global
+routing, 193 endpoints under zero. Three things limit it, and none of
+them is left to Vt and sizing, which the placement repair already spends
+(12.2% SLVT, 14.4% LVT, most cells on the worst paths SLVT or LVT):
+
+- Logic and wire that exceed the period between two registers: the
+  gather's decision into the SRAMs' enables and into its own queue
+  count (950 ps of data path from the sequencer's beat count), the
+  multiplier operands from the lane slots (315 ps of buffers and 540 ps
+  of logic), and the tiles' scan outputs across the die to their ports
+  (862 ps against 400). These need the RTL changes of the plan (*Speed
+  grade at 1 GHz*, RTL changes) and a stitch order that ends each chain
+  at a flop near its port.
+- Ports into clock gates (link_valid, halo_out_ready) and ready and valid
+  registers far from their pins (halo_in_ready, link_ready): the input
+  register of change 2, and registers placed at the edge.
+- The global-route stage's repair, whose buffers and legalization detour
+  the routes: the four attempts differ most in what that stage does to
+  an otherwise similar start (-96.6 to -123.3 ps before it, -129.8 to
+  -1,828.8 ps after it). A repair that keeps the tree's and the signals'
+  routes, or timing good enough before it that it has little to do, is
+  the flow's part of the next attempt.
+
+Not run: detailed routing, extraction and sign-off of the speed grade's
+cluster; its figures are the layout tool's at global routing, with the
+SRAMs' typical-only model.

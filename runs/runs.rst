@@ -299,3 +299,23 @@ figure that the stage does not have yet.
      - --
      - die 416.88 x 297.00 um, 63.3% placed
      - 8ec8168, ``make g1-trial g1-trial-route-global CPUS=0-7 THREADS=8``
+   * - `grade_1ghz_closure <grade_1ghz_closure.rst>`_
+     - hisq_tile at 1 GHz
+     - the speed grade's tile to GDS and views with the release's flow, on four threads
+     - +26.0 ps after the ECO, extracted
+     - 0
+     - +11.5 ps at FF
+     - 0
+     - --
+     - die 96.12 x 48.06 um
+     - 5d30f60, ``make g1-tile-gds g1-tile-views CPUS=8-11``
+   * - `grade_1ghz_closure <grade_1ghz_closure.rst>`_
+     - hisq_cluster at 1 GHz
+     - four closure attempts to global routing: 1, LVT clock tree and leakage price 0.05 (kept); 2, placement aimed 60 ps past zero; 3, 2 with ICGx3 LVT gates; 4, 1 with those gates
+     - -129.8, -222.5, -1,828.8 and -256.3 ps at global routes
+     - -6.4, -11.7, -396.9 and -19.0 ns
+     - --
+     - 0
+     - --
+     - die 416.88 x 297.00 um
+     - 5d30f60 to 75ba669, ``make g1-cluster-global-route g1-report-route-global CPUS=0-7 THREADS=8``

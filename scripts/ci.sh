@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs each check of the continuous integration and ends with the count. The checks run in six lanes side by
+# Runs each check of the continuous integration and ends with the count. The checks run in seven lanes side by
 # side, each lane on a core set of its own where the machine has enough cores; a lane's checks run in order.
 # Lanes share no target that is built during the run: what they share is built first, alone, and a lane that
 # reads what another builds waits for that check's result (an entry "after:CHECK"). An entry "CHECK+LANE"
@@ -27,7 +27,17 @@ lane_cluster=(
     cluster-place
     cluster-early+tile_bench
 )
-# the tile's checks on its placement, and the cluster's checks on its placement
+# the speed grade at 1 GHz: its own checks' fault cases, the tile through placement, then its route and views and
+# the cluster through placement, and the cluster's early sign-off, on the layout lane's cores too
+lane_grade=(
+    g1-outline-extract-fault
+    g1-timing-summary-fault
+    g1-tile-place
+    g1-cluster-place
+    g1-cluster-early+layout
+)
+# the tile's checks on its placement, and the cluster's checks on its placement; the speed grade's tile's
+# early sign-off
 lane_layout=(
     after:tile-place
     tile-size
@@ -48,6 +58,8 @@ lane_layout=(
     cluster-check-bumps
     cluster-check-floorplan
     cluster-check-floorplan-fault
+    after:g1-tile-place
+    g1-tile-early
 )
 # the tile's sign-off bench with coverage and mutants
 lane_tile_bench=(
@@ -74,9 +86,9 @@ lane_simulation=(
     eco-bench-monitors-fault
     eco-bench-limit
 )
-lanes=(bench cluster layout tile_bench models simulation)
+lanes=(bench cluster grade layout tile_bench models simulation)
 # each lane's share of the cores, in fifteenths
-weights=(6 3 2 2 1 1)
+weights=(5 3 2 2 1 1 1)
 
 # core sets, from the cores this process may run on, split by the weights with at least one core a lane and
 # the cores that rounding leaves to the bench lane, the longest; below twelve cores every lane has them all,

@@ -4,7 +4,3 @@ set port_buffer BUFx2_ASAP7_75t_R
 # setup repair before the clock tree aims this far past zero, in ps; the 60 ps of attempt 2 cost more at
 # global routing than they gained (run record "Speed grade at 1 GHz, closure")
 set setup_margin 20
-
-# The clock gates of the RTL (ICGx1, RVT) are swapped to this master before repair: the branches behind them
-# were the late ones at global routing, the gate driving its branch's wire at 120 ps of slew.
-set clock_gate_master ICGx3_ASAP7_75t_L
