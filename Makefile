@@ -185,7 +185,7 @@ include flow/checks.mk
 include eco/eco.mk
 include eco/checks.mk
 include grade_1ghz/grade.mk
--include grade_1ghz/bench.mk
+include grade_1ghz/bench.mk
 
 # the picture in the README, of the placed cluster
 cluster-picture: $(CLUSTER_DIR)/6_place.odb $(TILE_VIEWS)/$(TILE).lef

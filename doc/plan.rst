@@ -873,3 +873,14 @@ well-founded attempts, the best figure and the paths that limit it stand
 in the README's open items and on the pending list, and the rest of the
 release goes on. The attempts and their figures are recorded in the run
 record *Speed grade at 1 GHz, closure*.
+
+Four attempts were made (run record *Speed grade at 1 GHz, closure*).
+The first, an LVT clock tree and synthesis at a leakage price of 0.05,
+kept the routed tree within 48 ps and cut the miss at global routing
+from 279 to 130 ps; the speed grade keeps its settings. The other three
+(placement aimed 60 ps past zero, stronger clock gates, and both) each
+lost more at global routing, where the repair's congestion detoured the
+routes. The cluster therefore misses 1 GHz by 130 ps at global routing,
+on the paths that the RTL changes above address and on the tiles' scan
+outputs, whose chains end at the ports without a flop of the top near
+them. The tile meets 1 GHz with the release's flow.

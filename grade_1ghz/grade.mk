@@ -242,3 +242,21 @@ g1-timing-summary-fault:
 	cp -r tests/cases/grade_1ghz_summary/. $(G1)/summary_fault/unclassed/
 	! python3 grade_1ghz/timing_summary.py --level tile --report $(G1)/summary_fault/unclassed > $(G1)/summary_fault/unclassed.log 2>&1
 	grep "^FAIL a path from .* fits no class" $(G1)/summary_fault/unclassed.log
+
+# The whole sign-off of each level of the speed grade, at the release bars unless SIGNOFF_FLAGS says otherwise;
+# the cluster's reads the tile's report.
+.PHONY: g1-tile-signoff g1-cluster-gds g1-cluster-signoff release-2.0
+g1-tile-signoff:
+	$(MAKE) g1-tile-gds
+	$(PIN) signoff run signoff/$(TILE)_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)_1ghz
+
+g1-cluster-gds: g1-cluster-release-gds
+
+g1-cluster-signoff: g1-cluster-gds
+	$(PIN) signoff run signoff/$(CLUSTER)_1ghz.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CLUSTER)_1ghz
+
+# Release 2.0 from a clean checkout: the tile's whole sign-off, then the cluster to GDS and its whole sign-off.
+# The release checks on the 1 GHz databases are not written yet (README, Open items).
+release-2.0:
+	$(MAKE) g1-tile-signoff
+	$(MAKE) g1-cluster-signoff

@@ -222,7 +222,11 @@ Where the cluster stands
 ------------------------
 
 Attempt 1 is the best of the four: -129.8 ps of setup at SS at global
-routing, 193 endpoints under zero. Three things limit it, and none of
+routing, 193 endpoints under zero. Rebuilt at 7995968 with the committed
+settings (``make g1-cluster-global-route CPUS=0-7 THREADS=8``, the
+gates out again), the flow's own figures at global routing came out as
+attempt 1's: -112.0 ps and -5,138.8 ps of TNS at SS with both corners
+loaded, +5.7 ps of hold at FF. Three things limit it, and none of
 them is left to Vt and sizing, which the placement repair already spends
 (12.2% SLVT, 14.4% LVT, most cells on the worst paths SLVT or LVT):
 

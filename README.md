@@ -200,6 +200,66 @@ The picture is made by `make eco-picture` from the ECO's final DEF: it
 highlights the 81 cells whose names release 1.0's final DEF lacks, fill,
 decap and taps left out, as many as the sign-off counts added.
 
+## Release 2.0, the speed grade at 1 GHz (in progress)
+
+Release 2.0 is to be the same cluster with its core clock at 1.000 ns at
+SS, as a drop-in for release 1.1: release 1.1's function, ports, pins and
+outlines, everything else as specified (*HISQ normal-operator cluster*,
+Speed grade at 1 GHz). It is not released: its cluster does not meet
+1 GHz yet.
+
+- Sources: `grade_1ghz/` holds everything of its own. Its RTL is release
+  1.1's patched copy (`make g1-sources`, no RTL change yet); its
+  constraints are a copy of the release's with the core period at
+  1.000 ns and the tile's port budgets at 0.60 ns each way; its settings
+  are the release's with the changes its runs called for; its tile
+  floorplan keeps release 1.1's outline. Its sign-off configurations are
+  `signoff/hisq_tile_1ghz.toml` and `signoff/hisq_cluster_1ghz.toml`,
+  with the specification's limits, and a [frozen] table that holds both
+  levels to release 1.1's ports, pins, pin order and outline, from an
+  extract of release 1.1's routed DEFs (`grade_1ghz/release_1.1`, made by
+  `make g1-outline-extract`, checked by `make g1-outline-check`).
+- Trial (runs/grade_1ghz_trial.rst, at 8ec8168): release 1.1's RTL and flow
+  at 1.000 ns placed the tile at +34.3 ps and the cluster at -36.4 ps at
+  SS; through the clock tree and global routing the tile held +20.8 ps
+  and the cluster fell to -278.7 ps.
+- Tile: with the release's flow, the 1 GHz tile reached GDS and its
+  views at +26.0 ps of setup at SS and +11.5 ps of hold at FF after its
+  ECO, extracted (`make g1-tile-gds g1-tile-views`, at 5d30f60); its
+  whole sign-off has not been run.
+- Cluster (runs/grade_1ghz_closure.rst): four closure attempts, judged
+  at global routing. The best, an LVT clock tree and synthesis at a
+  leakage price of 0.05 (the grade's settings now), reads -129.8 ps of
+  setup at SS, TNS -6.4 ns, 193 endpoints under zero (trial: -278.7 ps).
+  What limits it needs the plan's RTL changes: the gather's decision into
+  the SRAM enables and its queue count, the vector unit's multiplier
+  operands, the tiles' scan outputs across the die, and ports into clock
+  gates. The miss stands in `tb/pending`.
+- Bench at 1 GHz (`grade_1ghz/bench.rst`): the twelve release runs and
+  the eight LIMIT runs pass at `+period_ns=1.0` in four states, from
+  random starts and with the monitors, whose twelve fault cases fail as
+  they should; the workload's iteration takes 21,172 cycles (21,149 at
+  1.176 ns) and the outer pass 16 cycles to red_sum at worst; the
+  sign-off's bench with coverage and mutants gives 99.3% of lines, 98.8%
+  of branches, 26 of 30 and 19 of 20 mutants at the cluster and 100%,
+  100%, 30 of 30 and 19 of 20 at the tile (`make g1-bench g1-bench-tile`).
+  These are release 1.1's RTL at the 1 GHz clock ratio.
+- Plan and review: the specification's *Speed grade at 1 GHz* gives the
+  budgets by class and the RTL changes with their cycle costs; its review
+  (*Design review*, Speed grade review, G1 to G14) found that the SRAM
+  input register alone would take an iteration over 21,500 cycles twice
+  over, and what it needs with it.
+
+| command | result |
+|---|---|
+| `make g1-trial`, `make g1-trial-route-global` | the trial: release 1.1's RTL and flow at 1.000 ns, to placement, then to global routing |
+| `make g1-tile-NAME` | the release's tile target NAME (place, gds, views, ...) on the 1 GHz tile |
+| `make g1-cluster-place`, `make g1-cluster-global-route`, `make g1-cluster-finish` | the 1 GHz cluster through its own stage rules |
+| `make g1-report-place`, `make g1-report-route-global` | timing at SS in the plan's terms: endpoints by slack bin, worst paths by unit and class |
+| `make g1-tile-early`, `make g1-cluster-early` | each level's early sign-off on its placement (in CI) |
+| `make g1-bench`, `make g1-bench-tile`, `make g1-bench-four-state`, `make g1-bench-limit`, `make g1-bench-random-start`, `make g1-bench-monitors`, `make g1-bench-monitors-fault` | the bench at the 1 GHz clock: sign-off bench with coverage and mutants at each level, the simulator's runs, the monitors and their fault cases |
+| `make g1-tile-signoff`, `make g1-cluster-signoff`, `make release-2.0` | the whole sign-off of each level; release 2.0's target runs both, its release checks are not written yet |
+
 ## Open items
 
 - Release 1.1's run reused a clone built at dc387f8 and moved to
