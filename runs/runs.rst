@@ -319,3 +319,13 @@ figure that the stage does not have yet.
      - --
      - die 416.88 x 297.00 um
      - 5d30f60 to 75ba669, ``make g1-cluster-global-route g1-report-route-global CPUS=0-7 THREADS=8``
+   * - `grade_1ghz_bench <grade_1ghz_bench.rst>`_
+     - hisq_cluster and hisq_tile at 1 GHz
+     - the bench at +period_ns=1.0: twenty runs pass in four states, from random starts and with the monitors; twelve monitor fault cases fail; coverage 99.3 / 98.8% and mutants 26 of 30, 19 of 20 at the cluster, 100 / 100% and 30 of 30, 19 of 20 at the tile
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5d30f60 with the bench targets uncommitted, ``make g1-bench g1-bench-tile g1-bench-four-state g1-bench-limit g1-bench-random-start g1-bench-monitors g1-bench-monitors-fault CPUS=12-14``

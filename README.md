@@ -235,7 +235,7 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
   the SRAM enables and its queue count, the vector unit's multiplier
   operands, the tiles' scan outputs across the die, and ports into clock
   gates. The miss stands in `tb/pending`.
-- Bench at 1 GHz (`grade_1ghz/bench.rst`): the twelve release runs and
+- Bench at 1 GHz (runs/grade_1ghz_bench.rst): the twelve release runs and
   the eight LIMIT runs pass at `+period_ns=1.0` in four states, from
   random starts and with the monitors, whose twelve fault cases fail as
   they should; the workload's iteration takes 21,172 cycles (21,149 at
