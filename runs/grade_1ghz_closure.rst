@@ -28,8 +28,19 @@ hold WNS at FF, extracted, after ECO     +11.5 ps
 clk insertion inside the tile, SS / FF   220.7 / 115.9 ps
 =======================================  ==========
 
-The tile needs no change of its own; the cluster is built around this
-tile's views.
+Its first whole sign-off at the release bars (``make g1-tile-signoff
+CPUS=0-7 THREADS=8`` at 79bd636) passed 27 checks, timing among them
+(+25.1 ps of setup at SS, +9.6 ps of hold), and failed two: the static
+drop read 0.533% on VDD and 0.551% on VSS against the tile's 0.5%, worst
+at the clock's root buffer at (42.3, 18.1) um, inside the M6 corridor,
+where only the M5 straps carry the supply from the M6 straps beyond the
+corridor; and the record check, since ``runs/signoff.csv`` had no row for
+the speed grade's tile yet. With the M5 straps at half the release's
+pitch (2.7 um, ``grade_1ghz/settings/hisq_tile/power_grid.tcl``, commit
+e3861ed) the rebuilt tile read 0.274% of drop, +24.2 ps of setup at SS
+and +10.6 ps of hold at FF (``signoff run signoff/hisq_tile_1ghz.toml
+--only ir,slack``). The cluster's attempts below were built around the
+tile before that change; the two tiles' views have not been compared.
 
 Attempt 1: Vt of the clock tree and of synthesis
 ------------------------------------------------

@@ -40,3 +40,16 @@ hisq_tile,setup_slack_ns,0.025074
 hisq_tile,synth_cells,17078
 hisq_tile,timed_endpoints,9740
 hisq_tile,wire_length_um,92208.3
+hisq_tile_1ghz,bench_iteration_cycles,21172
+hisq_tile_1ghz,cell_area_um2,2836.57
+hisq_tile_1ghz,core_area_um2,4414.24
+hisq_tile_1ghz,die_area_um2,4619.53
+hisq_tile_1ghz,excepted_endpoints,0
+hisq_tile_1ghz,exceptions,2
+hisq_tile_1ghz,hold_slack_ns,0.01064
+hisq_tile_1ghz,period_ns,1
+hisq_tile_1ghz,power_mw,6.26728
+hisq_tile_1ghz,setup_slack_ns,0.024175
+hisq_tile_1ghz,synth_cells,17731
+hisq_tile_1ghz,timed_endpoints,9740
+hisq_tile_1ghz,wire_length_um,95011.8

@@ -131,13 +131,13 @@ signed off), the team's synthesis, layout, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst), OpenROAD, Verilator
 and Python 3 with NumPy. Build results go to `build/`. Runs are pinned
 to the cores in `CPUS` (default 0-7) with `THREADS` threads (default 8);
-`make ci` instead splits the cores that it may use among its six lanes
+`make ci` instead splits the cores that it may use among its seven lanes
 (`scripts/ci.sh`, runs/ci.rst): run it as `taskset -c LIST make ci` to
 give it fewer.
 
 | command | result |
 |---|---|
-| `make ci` | in six lanes side by side (runs/ci.rst): model tests and cases of the release and of the ECO, the release sources against their sums, the bench with coverage and mutants of the tile and of the ECO cluster, the LIMIT runs, four-state and random-start runs, the internal monitors of both benches and their fault runs, both levels through placement with their checks and size checks, early sign-off, equivalence; the released cluster's bench (`make bench-cluster-release`) is left out, as runs/ci.rst says |
+| `make ci` | in seven lanes side by side (runs/ci.rst): model tests and cases of the release and of the ECO, the release sources against their sums, the bench with coverage and mutants of the tile and of the ECO cluster, the LIMIT runs, four-state and random-start runs, the internal monitors of both benches and their fault runs, both levels through placement with their checks and size checks, early sign-off, equivalence; the speed grade's fault cases and both of its levels through placement with their early sign-off; the released cluster's bench (`make bench-cluster-release`) is left out, as runs/ci.rst says |
 | `make signoff` | both levels from RTL to GDS, the whole sign-off of each at the release bars (tile first), the release checks and the hand-off |
 | `make handoff` | `build/handoff/`: cluster GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC by mode, the tile's views, the Vt-mix reports and SHA256SUMS |
 | `make handoff-check`, `make handoff-check-fault` | the hand-off read as chip integration reads it, with the kit alone, and the cluster's Liberty timed against its port budgets; the fault run must fail on each bad view |
@@ -225,8 +225,12 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
   and the cluster fell to -278.7 ps.
 - Tile: with the release's flow, the 1 GHz tile reached GDS and its
   views at +26.0 ps of setup at SS and +11.5 ps of hold at FF after its
-  ECO, extracted (`make g1-tile-gds g1-tile-views`, at 5d30f60); its
-  whole sign-off has not been run.
+  ECO, extracted (`make g1-tile-gds g1-tile-views`, at 5d30f60). Its
+  first whole sign-off met timing but read 0.55% of static drop against
+  0.5%; with its M5 straps at half the pitch (e3861ed) its whole sign-off
+  with `--record` ended SIGNOFF PASS, 28 checks passed (`make
+  g1-tile-signoff SIGNOFF_FLAGS=--record CPUS=0-7 THREADS=8`), and wrote
+  its figures to `runs/signoff.csv`.
 - Cluster (runs/grade_1ghz_closure.rst): four closure attempts, judged
   at global routing. The best, an LVT clock tree and synthesis at a
   leakage price of 0.05 (the grade's settings now), reads -129.8 ps of
@@ -261,6 +265,21 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
 | `make g1-tile-signoff`, `make g1-cluster-signoff`, `make release-2.0` | the whole sign-off of each level; release 2.0's target runs both, its release checks are not written yet |
 
 ## Open items
+
+- Release 2.0, the speed grade at 1 GHz, is not done. Its cluster misses
+  1.000 ns by 129.8 ps at global routing after four closure attempts
+  (`tb/pending`; runs/grade_1ghz_closure.rst); closing it needs the RTL
+  changes of the plan (*Speed grade at 1 GHz*, RTL changes) with what
+  the review added to them (*Design review*, G1 and G2), none of which
+  is written, and a stitch order that ends each scan chain at a flop of
+  the top near its port. Not yet run or written for the speed grade: the
+  cluster's detailed routing, extraction and sign-off; the release checks
+  on the 1 GHz databases (size, Vt mix and leakage, scan shift, flat
+  timing, hand-off views and hand-off check against the 1 GHz budgets);
+  leakage of 16 clusters at 1 GHz in the Vt-mix report; the integration
+  notes' 1 GHz figures; a whole `make release-1.1` beside it in one
+  clone. The review's rows G3 to G14 are open (*Design review*, Speed
+  grade review).
 
 - Release 1.1's run reused a clone built at dc387f8 and moved to
   645afec rather than cloning 645afec afresh; the commits between change
