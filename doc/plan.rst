@@ -883,4 +883,7 @@ lost more at global routing, where the repair's congestion detoured the
 routes. The cluster therefore misses 1 GHz by 130 ps at global routing,
 on the paths that the RTL changes above address and on the tiles' scan
 outputs, whose chains end at the ports without a flop of the top near
-them. The tile meets 1 GHz with the release's flow.
+them. The tile meets 1 GHz with the release's flow and one change to its
+power grid: at 1 GHz its static drop read 0.55% against 0.5%, worst in
+the M6 corridor, so its M5 straps stand at 2.7 um, half the release's
+pitch (0.27% of drop after the change).

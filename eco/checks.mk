@@ -6,7 +6,8 @@
 release-sources-check:
 	python3 eco/release_sources.py --list eco/release_sources.sha256
 
-# A copy with one source changed, one removed and one added fails with each of the three.
+# A copy with one source changed, one removed and one added, and a row of a release's design in tb/pending,
+# fails with each of the four.
 RELEASE_SOURCES_FAULT := build/eco/release_sources_fault
 release-sources-check-fault:
 	rm -rf $(RELEASE_SOURCES_FAULT) && mkdir -p $(RELEASE_SOURCES_FAULT)/tools
@@ -15,11 +16,13 @@ release-sources-check-fault:
 	echo "// deliberate test change" >> $(RELEASE_SOURCES_FAULT)/rtl/hisq_sequencer.sv
 	rm $(RELEASE_SOURCES_FAULT)/constraints/hisq_cluster/link.sdc
 	echo "deliberate test file" > $(RELEASE_SOURCES_FAULT)/flow/extra.tcl
+	echo "hisq_cluster:slack  deliberate test row" >> $(RELEASE_SOURCES_FAULT)/tb/pending
 	! python3 eco/release_sources.py --list eco/release_sources.sha256 --root $(RELEASE_SOURCES_FAULT) \
 	    > $(RELEASE_SOURCES_FAULT).log 2>&1
 	grep -qx "FAIL changed rtl/hisq_sequencer.sv" $(RELEASE_SOURCES_FAULT).log
 	grep -qx "FAIL missing constraints/hisq_cluster/link.sdc" $(RELEASE_SOURCES_FAULT).log
 	grep -qx "FAIL new flow/extra.tcl" $(RELEASE_SOURCES_FAULT).log
+	grep -qx "FAIL changed tb/pending" $(RELEASE_SOURCES_FAULT).log
 	cat $(RELEASE_SOURCES_FAULT).log
 
 # the patched cluster's bench, coverage and mutants by the sign-off command

@@ -18,6 +18,17 @@ FOLDERS = ["rtl", "tb", "model", "constraints", "flow", "scripts", "tools/hooks"
 FILES = ["tools/synth.tcl", "designs/hisq_cluster.json", "designs/hisq_tile.json",
          "signoff/hisq_cluster.toml", "signoff/hisq_tile.toml", "signoff/hisq_cluster.bumps.toml"]
 LEFT_OUT = {"scripts/ci.sh"}
+# tb/pending, the open-items list that the sign-off reads, is empty at release 1.0.1; rows of the speed grade's
+# own configurations, whose sign-off alone reads them, are left out of its sum, so that any other row fails
+SPEED_GRADE_ROWS = ("hisq_tile_1ghz:", "hisq_cluster_1ghz:")
+
+
+def content(path, name):
+    data = path.read_bytes()
+    if name == "tb/pending":
+        lines = data.decode().splitlines(keepends=True)
+        data = "".join(line for line in lines if not line.startswith(SPEED_GRADE_ROWS)).encode()
+    return data
 
 
 def sums(root):
@@ -28,7 +39,7 @@ def sums(root):
         name = path.relative_to(root).as_posix()
         if name in LEFT_OUT or "__pycache__" in name:
             continue
-        found[name] = hashlib.sha256(path.read_bytes()).hexdigest()
+        found[name] = hashlib.sha256(content(path, name)).hexdigest()
     return found
 
 
