@@ -260,3 +260,15 @@ g1-cluster-signoff: g1-cluster-gds
 release-2.0:
 	$(MAKE) g1-tile-signoff
 	$(MAKE) g1-cluster-signoff
+
+# pictures of both routed levels of the speed grade, as the release's: the tile with its cells, the cluster's
+# floorplan with its macros, pins and labels but no wires
+.PHONY: g1-pictures
+g1-pictures: g1-cluster-finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G1_TILE_DIR)/12_final.def PICTURE=doc/pictures/$(TILE)_1ghz_final.png \
+	    PICTURE_RESOLUTION=0.12 $(PIN) openroad -no_init -exit flow/picture.tcl > $(G1)/picture_tile.log 2>&1 \
+	    || { tail -n 20 $(G1)/picture_tile.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G1_CLUSTER_DIR)/12_final.def PICTURE=doc/pictures/$(CLUSTER)_1ghz_final.png \
+	    PICTURE_RESOLUTION=0.7 PICTURE_VIEW=floorplan PICTURE_LEFS="$(G1_CLUSTER_MACRO_LEF)" \
+	    $(PIN) openroad -gui -no_init -exit flow/picture.tcl > $(G1)/picture_cluster.log 2>&1 \
+	    || { tail -n 20 $(G1)/picture_cluster.log; exit 1; }

@@ -20,6 +20,8 @@ d84ca5e     all 15       37, six lanes                          1,167 s   all pa
 cb9e511     0 to 7       36, six lanes sharing the eight cores  1,231 s   all pass
 ff77d92     all 15       36, six lanes                          961 s     all pass
 aebebb0     all 15       36, six lanes                          962 s     all pass
+60104bc     all 15       42, seven lanes                        994 s     41 pass,
+                                                                          1 fail
 ==========  ===========  =====================================  ========  =========
 
 The CI run of the landing of 49f3c85, on the service's own machine,
@@ -95,3 +97,23 @@ release 1.0.1's, whose sign-off ran them with their mutants, and
 the ECO cluster's bench runs the same twelve runs on the patched RTL.
 The cluster's whole sign-off in ``make signoff`` still runs it, with its
 mutants.
+
+The speed grade's lane
+----------------------
+
+From 7995968 a seventh lane, of weight 2, runs the speed grade's checks:
+the fault cases of its outline extract and of its timing summary, its
+tile through placement (``g1-tile-place``), its cluster through
+placement (``g1-cluster-place``, which takes the tile through routing
+and views first) and the cluster's early sign-off on its own cores and
+the layout lane's; the layout lane runs the tile's early sign-off after
+its own checks. The bench lane went from 6 to 5 of 15 and the tile
+bench's from 2 to 1. In the clean clone at 60104bc the 42 checks took
+994 s on 15 cores; 41 passed. The one failure was
+``release-sources-check``: ``tb/pending`` now holds the speed grade's
+open row, and the check held it to release 1.0.1's empty file. From
+6a789c6 the check leaves the speed grade's own rows out of that file's
+sum. The longest lanes were the tile bench (``bench-tile``, 992 s on one
+core, against 555 s on two), the bench (``eco-bench``, 938 s on five
+cores) and the speed grade's (``g1-cluster-place`` 393 s on two cores,
+``g1-cluster-early`` 404 s on four).

@@ -230,7 +230,15 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
   0.5%; with its M5 straps at half the pitch (e3861ed) its whole sign-off
   with `--record` ended SIGNOFF PASS, 28 checks passed (`make
   g1-tile-signoff SIGNOFF_FLAGS=--record CPUS=0-7 THREADS=8`), and wrote
-  its figures to `runs/signoff.csv`.
+  its figures to `runs/signoff.csv`. At 6a789c6 the same tile's whole
+  sign-off at the release bars (`make g1-tile-signoff CPUS=0-7
+  THREADS=8`, the tile built on four threads) ended SIGNOFF PASS, 29
+  checks passed, lock and record among them: +24.2 ps of setup at SS,
+  +10.6 ps of hold, 0.274% of drop, 6.27 mW, 95,012 um of wire. The
+  tile is signed off at 1 GHz; the speed grade is not, since its cluster
+  is not.
+
+![routed 1 GHz tile](doc/pictures/hisq_tile_1ghz_final.png)
 - Cluster (runs/grade_1ghz_closure.rst): four closure attempts, judged
   at global routing. The best, an LVT clock tree and synthesis at a
   leakage price of 0.05 (the grade's settings now), reads -129.8 ps of
