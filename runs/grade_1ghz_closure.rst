@@ -262,3 +262,32 @@ them is left to Vt and sizing, which the placement repair already spends
 Not run: detailed routing, extraction and sign-off of the speed grade's
 cluster; its figures are the layout tool's at global routing, with the
 SRAMs' typical-only model.
+
+The routed cluster
+------------------
+
+Attempt 1's settings, at 6a789c6, on seven threads and around the tile
+with the denser M5 straps, were taken on to the final database
+(``make g1-cluster-finish CPUS=8-14 THREADS=7``) and its timing judged by
+the sign-off's slack check alone (``signoff run
+signoff/hisq_cluster_1ghz.toml --only slack -j 4``, 842 s), so as to see
+what detailed routing and extraction do to the figure at global routing:
+
+=============================================  ================
+figure                                         value
+=============================================  ================
+setup WNS at SS, global routes (flow's own)    -102.4 ps
+setup WNS at SS, routed (flow's own)           -127.4 ps
+setup WNS at SS, extracted, after the ECO      -92.6 ps
+(flow's own)
+setup WNS at SS, sign-off, func                -103.5 ps
+endpoints that miss setup at SS, sign-off      1,144 of 34,294
+setup TNS at SS, sign-off                      -31.05 ns
+setup WNS at TT, sign-off                      +25.3 ps
+hold WNS, sign-off                             +7.4 ps
+=============================================  ================
+
+The sign-off's worst path is link_valid into the clock gate of link
+slot 0, a port into a clock gate, the class of RTL change 2. The check
+ends open, on the row of ``tb/pending``. The rest of the sign-off was
+not run on this database.
