@@ -243,6 +243,10 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
   at global routing. The best, an LVT clock tree and synthesis at a
   leakage price of 0.05 (the grade's settings now), reads -129.8 ps of
   setup at SS, TNS -6.4 ns, 193 endpoints under zero (trial: -278.7 ps).
+  Taken on to its final database (6a789c6, seven threads), the
+  sign-off's slack check reads -103.5 ps of setup at SS (1,144 of 34,294
+  endpoints, link_valid into a link slot's clock gate the worst) and
+  +7.4 ps of hold.
   What limits it needs the plan's RTL changes: the gather's decision into
   the SRAM enables and its queue count, the vector unit's multiplier
   operands, the tiles' scan outputs across the die, and ports into clock
@@ -275,13 +279,14 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
 ## Open items
 
 - Release 2.0, the speed grade at 1 GHz, is not done. Its cluster misses
-  1.000 ns by 129.8 ps at global routing after four closure attempts
+  1.000 ns by 129.8 ps at global routing after four closure attempts,
+  103.5 ps at the sign-off's slack check on its routed database
   (`tb/pending`; runs/grade_1ghz_closure.rst); closing it needs the RTL
   changes of the plan (*Speed grade at 1 GHz*, RTL changes) with what
   the review added to them (*Design review*, G1 and G2), none of which
   is written, and a stitch order that ends each scan chain at a flop of
   the top near its port. Not yet run or written for the speed grade: the
-  cluster's detailed routing, extraction and sign-off; the release checks
+  cluster's whole sign-off (only its slack check ran); the release checks
   on the 1 GHz databases (size, Vt mix and leakage, scan shift, flat
   timing, hand-off views and hand-off check against the 1 GHz budgets);
   leakage of 16 clusters at 1 GHz in the Vt-mix report; the integration
