@@ -22,6 +22,7 @@ ff77d92     all 15       36, six lanes                          961 s     all pa
 aebebb0     all 15       36, six lanes                          962 s     all pass
 60104bc     all 15       42, seven lanes                        994 s     41 pass,
                                                                           1 fail
+ce2d8ce     all 15       42, seven lanes                        811 s     all pass
 ==========  ===========  =====================================  ========  =========
 
 The CI run of the landing of 49f3c85, on the service's own machine,
@@ -117,3 +118,9 @@ sum. The longest lanes were the tile bench (``bench-tile``, 992 s on one
 core, against 555 s on two), the bench (``eco-bench``, 938 s on five
 cores) and the speed grade's (``g1-cluster-place`` 393 s on two cores,
 ``g1-cluster-early`` 404 s on four).
+
+At ce2d8ce, with the check mended, a clean clone passed all 42 checks in
+811 s on 15 cores. Its longest checks: ``eco-bench`` 809 s on five cores,
+``bench-tile`` 760 s on one, ``cluster-early`` 300 s, ``g1-cluster-place``
+299 s and ``g1-cluster-early`` 298 s. Eight cores were not measured with
+the seventh lane.

@@ -365,12 +365,12 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
   and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
 - CI meets its aim of 20 minutes on this machine's 15 cores: on a clean
-  clone at 5c0e112 the 36 checks passed in 872 s (14.5 minutes), and
-961 s at ff77d92. Pinned
-  to eight cores (cb9e511) they took 1,231 s, 31 s over the aim. Run one
-  after another they had taken 39.8 minutes, and in three lanes 28.3 on
-  eight cores and 27.8 on fifteen, one lane holding most of the
-  simulations; six lanes, each pinned to its share of the cores, fixed
-  that (runs/ci.rst). The released cluster's bench with coverage left
-  CI: its sources are held to their sums there, the ECO cluster's bench
-  runs the same twelve runs, and `make signoff` still runs it.
+  clone at ce2d8ce, with the speed grade's lane, the 42 checks passed in
+  811 s (13.5 minutes); without it, 36 checks had taken 872 s at 5c0e112
+  and 961 s at ff77d92. Pinned to eight cores (cb9e511, six lanes) they
+  took 1,231 s, 31 s over the aim; eight cores have not been measured
+  with the seventh lane. Run one after another they had taken 39.8
+  minutes; lanes, each pinned to its share of the cores, fixed that
+  (runs/ci.rst). The released cluster's bench with coverage left CI: its
+  sources are held to their sums there, the ECO cluster's bench runs the
+  same twelve runs, and `make signoff` still runs it.
