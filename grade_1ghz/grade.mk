@@ -1,8 +1,9 @@
 # Speed grade at 1 GHz (release 2.0): release 1.1's function at a core period of 1.000 ns, in release 1.1's
 # outlines. The release sources stay as they are: the grade's RTL is release 1.1's patched copy
-# (make eco-sources) with grade_1ghz/*.patch applied, its constraints wrap the release's, and each level is
-# built by the release's own targets in a folder of its own, with the grade's files named on make's
-# command line.
+# (make eco-sources) with grade_1ghz/*.patch applied, its constraints are a copy of the release's with the
+# period and the tile's port budgets changed (synthesis reads an SDC's sources from its own folder alone),
+# its settings source the release's and change what its runs call for, and each level is built by the
+# release's own targets in a folder of its own, with the grade's files named on make's command line.
 G1 := build/grade_1ghz
 G1_SRC := $(G1)/src
 G1_PATCHES := $(sort $(wildcard grade_1ghz/*.patch))
@@ -30,14 +31,13 @@ $(G1_SRC)/.applied: $(G1)/stamps/sources
 
 g1-sources: $(G1_SRC)/.applied
 
-# a level of the grade through the release's targets: $(call g1-tile,FOLDER,SETTINGS,SYNTHESIS)
+# a level of the grade through the release's targets: $(call g1-tile,FOLDER,SETTINGS)
 g1-tile = TILE_DIR=$(1) TILE_RTL="$(call design_files,$(G1_TILE_DESIGN))" TILE_SDC=$(G1_TILE_SDC) \
-	TILE_CONSTRAINTS="$(G1_TILE_CONSTRAINTS)" TILE_SETTINGS=$(2) SYNTH_TOOL="$(3)" \
-	TILE_FLOORPLAN=grade_1ghz/flow/floorplan.tcl
-# $(call g1-cluster,FOLDER,SETTINGS,SYNTHESIS,TILE FOLDER)
+	TILE_CONSTRAINTS="$(G1_TILE_CONSTRAINTS)" TILE_SETTINGS=$(2) TILE_FLOORPLAN=grade_1ghz/flow/floorplan.tcl
+# $(call g1-cluster,FOLDER,SETTINGS,TILE FOLDER)
 g1-cluster = CLUSTER_DIR=$(1) CLUSTER_RTL="$(filter-out %/$(TILE).sv,$(call design_files,$(G1_CLUSTER_DESIGN)))" \
 	CLUSTER_SDC=$(G1_CLUSTER_SDC) CLUSTER_CONSTRAINTS="$(G1_CLUSTER_CONSTRAINTS)" CLUSTER_SETTINGS=$(2) \
-	SYNTH_TOOL="$(3)" TILE_DIR=$(4) TILE_VIEWS=$(4)/views
+	TILE_DIR=$(3) TILE_VIEWS=$(3)/views
 
 # The trial: release 1.1's RTL, synthesis script and layout settings at 1.000 ns, both levels to detailed
 # placement with scan, clock gates, on-chip variation and uncertainty, the cluster around release 1.1's
@@ -45,12 +45,12 @@ g1-cluster = CLUSTER_DIR=$(1) CLUSTER_RTL="$(filter-out %/$(TILE).sv,$(call desi
 G1_TRIAL := $(G1)/trial
 .PHONY: g1-trial-tile g1-trial-cluster g1-trial
 g1-trial-tile: g1-sources
-	$(MAKE) $(call g1-tile,$(G1_TRIAL)/tile,$(TILE_SETTINGS),$(SYNTH_TOOL)) tile-report
+	$(MAKE) $(call g1-tile,$(G1_TRIAL)/tile,$(TILE_SETTINGS)) tile-report
 
 G1_RELEASE_TILE_VIEWS := $(foreach view,.lef _ss.lib _ff.lib _tt.lib,$(TILE_VIEWS)/$(TILE)$(view))
 g1-trial-cluster: g1-sources
 	$(MAKE) $(TILE_VIEWS)/$(TILE).lef
-	$(MAKE) $(addprefix -o ,$(G1_RELEASE_TILE_VIEWS)) $(call g1-cluster,$(G1_TRIAL)/cluster,$(CLUSTER_SETTINGS),$(SYNTH_TOOL),$(TILE_DIR)) \
+	$(MAKE) $(addprefix -o ,$(G1_RELEASE_TILE_VIEWS)) $(call g1-cluster,$(G1_TRIAL)/cluster,$(CLUSTER_SETTINGS),$(TILE_DIR)) \
 	    cluster-report
 
 g1-trial: g1-trial-tile g1-trial-cluster
@@ -58,8 +58,8 @@ g1-trial: g1-trial-tile g1-trial-cluster
 # the trial carried on through the clock tree and global routing, to see what the tree and the routes cost
 .PHONY: g1-trial-route-global
 g1-trial-route-global: g1-sources
-	$(MAKE) $(call g1-tile,$(G1_TRIAL)/tile,$(TILE_SETTINGS),$(SYNTH_TOOL)) tile-route-global
-	$(MAKE) $(addprefix -o ,$(G1_RELEASE_TILE_VIEWS)) $(call g1-cluster,$(G1_TRIAL)/cluster,$(CLUSTER_SETTINGS),$(SYNTH_TOOL),$(TILE_DIR)) \
+	$(MAKE) $(call g1-tile,$(G1_TRIAL)/tile,$(TILE_SETTINGS)) tile-route-global
+	$(MAKE) $(addprefix -o ,$(G1_RELEASE_TILE_VIEWS)) $(call g1-cluster,$(G1_TRIAL)/cluster,$(CLUSTER_SETTINGS),$(TILE_DIR)) \
 	    cluster-global-route
 
 # Setup timing of a stage at SS in the plan's terms: endpoints by slack bin, worst paths by unit and class.
@@ -85,21 +85,23 @@ g1-trial-report-route-global:
 	$(call g1-timing,cluster,$(CLUSTER),$(G1_TRIAL)/cluster,8_global_route,$(CLUSTER_SETTINGS),$(G1_CLUSTER_SDC),flow/cluster/load.tcl,global_routing,$(G1_TRIAL)/timing_route_global/cluster,TILE_VIEWS=$(TILE_VIEWS) CLOCK_TREE_BUILT=1)
 
 # The start of the [frozen] check of both levels: release 1.1's routed outline and pins, extracted from its
-# final DEFs (release 1.0's tile, the ECO's cluster), committed in grade_1ghz/release_1.1/.
+# final DEFs (release 1.0's tile, the ECO's cluster), committed in grade_1ghz/release_1.1/; the check makes
+# them again and compares them with those committed.
 .PHONY: g1-outline-extract g1-outline-check g1-outline-extract-fault
-g1-outline-extract: $(TILE_DIR)/12_final.odb $(ECO_DIR)/final.odb
-	python3 grade_1ghz/extract_outline.py --def $(ECO_DIR)/final.def \
-	    --source "release 1.1's routed cluster (make eco-gds, final.def)" --out grade_1ghz/release_1.1/$(CLUSTER).def
-	python3 grade_1ghz/extract_outline.py --def $(TILE_DIR)/12_final.def \
-	    --source "release 1.1's routed tile, release 1.0's (make tile-gds, 12_final.def)" --out grade_1ghz/release_1.1/$(TILE).def
-
-# the committed extracts are what the generator makes of release 1.1's build
-g1-outline-check: $(TILE_DIR)/12_final.odb $(ECO_DIR)/final.odb
+$(G1)/outline/$(CLUSTER).def: $(ECO_DIR)/final.odb grade_1ghz/extract_outline.py
 	@mkdir -p $(G1)/outline
 	python3 grade_1ghz/extract_outline.py --def $(ECO_DIR)/final.def \
-	    --source "release 1.1's routed cluster (make eco-gds, final.def)" --out $(G1)/outline/$(CLUSTER).def
+	    --source "release 1.1's routed cluster (make eco-gds, final.def)" --out $@
+
+$(G1)/outline/$(TILE).def: $(TILE_DIR)/12_final.odb grade_1ghz/extract_outline.py
+	@mkdir -p $(G1)/outline
 	python3 grade_1ghz/extract_outline.py --def $(TILE_DIR)/12_final.def \
-	    --source "release 1.1's routed tile, release 1.0's (make tile-gds, 12_final.def)" --out $(G1)/outline/$(TILE).def
+	    --source "release 1.1's routed tile, release 1.0's (make tile-gds, 12_final.def)" --out $@
+
+g1-outline-extract: $(G1)/outline/$(CLUSTER).def $(G1)/outline/$(TILE).def
+	cp $^ grade_1ghz/release_1.1/
+
+g1-outline-check: $(G1)/outline/$(CLUSTER).def $(G1)/outline/$(TILE).def
 	cmp $(G1)/outline/$(CLUSTER).def grade_1ghz/release_1.1/$(CLUSTER).def
 	cmp $(G1)/outline/$(TILE).def grade_1ghz/release_1.1/$(TILE).def
 
@@ -127,92 +129,19 @@ G1_TILE_VIEW_FILES := $(foreach view,.lef _ss.lib _ff.lib _tt.lib,$(G1_TILE_DIR)
 G1_TILE_THREADS ?= 4
 
 g1-tile-%: g1-sources
-	$(MAKE) $(call g1-tile,$(G1_TILE_DIR),$(G1_TILE_SETTINGS),$(SYNTH_TOOL)) SYNTH_LEAK_PRICE=$(G1_TILE_LEAK_PRICE) \
+	$(MAKE) $(call g1-tile,$(G1_TILE_DIR),$(G1_TILE_SETTINGS)) SYNTH_LEAK_PRICE=$(G1_TILE_LEAK_PRICE) \
 	    THREADS=$(G1_TILE_THREADS) tile-$*
 
-# The cluster's stages are the grade's own rules, so that a stage can take a script of the grade's in place of
-# the release's (G1_SCRIPT_NAME); they call the release's scripts otherwise, with the grade's folder, settings,
-# constraints and tile views. The tile's views come from its own make call.
-G1_CLUSTER_RTL = $(filter-out %/$(TILE).sv,$(call design_files,$(G1_CLUSTER_DESIGN)))
-G1_TILE_VIEWS := $(G1_TILE_DIR)/views
-G1_CLUSTER_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(G1_TILE_VIEWS)/$(TILE).lef
-G1_CLUSTER_MACRO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(G1_TILE_VIEWS)/$(TILE)_ss.lib
-G1_CLUSTER_FLOW_COMMON := flow/load.tcl flow/procs.tcl flow/cluster/procs.tcl $(G1_CLUSTER_SETTINGS)/macros.tcl \
-	$(G1_CLUSTER_CONSTRAINTS) $(G1_CLUSTER_MACRO_LEF) $(G1_CLUSTER_MACRO_LIBERTY)
-G1_CLUSTER_LATE_COMMON := flow/cluster/load.tcl $(G1_CLUSTER_SETTINGS)/floorplan.tcl $(G1_CLUSTER_SETTINGS)/place.tcl \
-	$(G1_TILE_VIEWS)/$(TILE)_ff.lib
-g1_cluster_layout = DESIGN=$(CLUSTER) BUILD=$(G1_CLUSTER_DIR) SETTINGS=$(G1_CLUSTER_SETTINGS) SDC=$(G1_CLUSTER_SDC) \
-	SDC_MODE=layout TILE_VIEWS=$(G1_TILE_VIEWS)
-
-# Only in the top make call: in the calls of the release's targets on the grade's folders (the tile's, and the
-# cluster's later targets) these paths are the release's own rules.
-ifneq ($(TILE_DIR),$(G1_TILE_DIR))
-ifneq ($(CLUSTER_DIR),$(G1_CLUSTER_DIR))
-$(G1_TILE_DIR)/12_final.odb: g1-sources FORCE
-	$(MAKE) g1-tile-finish
-
-$(G1_TILE_VIEW_FILES) &: $(G1_TILE_DIR)/12_final.odb
-	$(MAKE) g1-tile-views
-
-$(G1_CLUSTER_DIR)/stamps/synth: $(G1_SRC)/.applied $(G1_CLUSTER_DESIGN) tools/synth.tcl $(G1_CLUSTER_CONSTRAINTS) \
-	$(G1_CLUSTER_MACRO_LIBERTY) FORCE
-	@$(STAMP) $@ $(filter-out FORCE $(G1_SRC)/.applied,$^) $(G1_SRC)/rtl -- $(SYNTH_TOOL) $(THREADS) $(SYNTH_EFFORT) \
-	    $(G1_CLUSTER_LEAK_PRICE) $(G1_CLUSTER_RTL)
-
-$(G1_CLUSTER_DIR)/synth/$(CLUSTER).v: $(G1_CLUSTER_DIR)/stamps/synth
-	@mkdir -p $(G1_CLUSTER_DIR)/logs
-	SYNTH_TOP=$(CLUSTER) SYNTH_RESET="rst_n cfg_rst_n" SYNTH_OUT=$(G1_CLUSTER_DIR)/synth \
-	SYNTH_RTL="$(G1_CLUSTER_RTL)" SYNTH_SDC=$(G1_CLUSTER_SDC) SDC_MODE=layout \
-	SYNTH_MACRO_LIBERTY="$(G1_CLUSTER_MACRO_LIBERTY)" SYNTH_MACRO_LEF="$(G1_CLUSTER_MACRO_LEF)" \
-	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(G1_CLUSTER_LEAK_PRICE) \
-	    $(SYNTHESIZE) > $(G1_CLUSTER_DIR)/logs/synth.log 2>&1 || { tail -n 30 $(G1_CLUSTER_DIR)/logs/synth.log; exit 1; }
-
-# $(call g1-cluster-stage,NAME,OUTPUT,INPUT CHECKPOINT,RELEASE SCRIPT,FILES,ENVIRONMENT)
-g1-script = $(or $(G1_SCRIPT_$(1)),$(2))
-define g1-cluster-stage
-$(G1_CLUSTER_DIR)/stamps/$(1): $(if $(3),$(G1_CLUSTER_DIR)/$(3).odb,$(G1_CLUSTER_DIR)/synth/$(CLUSTER).v) \
-	$(call g1-script,$(1),$(4)) $(5) $(G1_CLUSTER_FLOW_COMMON) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS) $(6)
-
-$(G1_CLUSTER_DIR)/$(2).odb: $(G1_CLUSTER_DIR)/stamps/$(1)
-	@mkdir -p $(G1_CLUSTER_DIR)/logs
-	$$(g1_cluster_layout) $(6) STAGE_INPUT=$(3) $$(LAYOUT) $(call g1-script,$(1),$(4)) > $(G1_CLUSTER_DIR)/logs/$(1).log 2>&1 \
-	    || { tail -n 30 $(G1_CLUSTER_DIR)/logs/$(1).log; exit 1; }
-endef
-
-G1S := $(G1_CLUSTER_SETTINGS)
-G1_SCRIPT_place_global ?= grade_1ghz/flow/place_global.tcl
-G1_SCRIPT_place_detail ?= grade_1ghz/flow/place_detail.tcl
-$(eval $(call g1-cluster-stage,floorplan,1_floorplan,,flow/cluster/floorplan.tcl,$(G1S)/floorplan.tcl))
-$(eval $(call g1-cluster-stage,power_grid,2_power_grid,1_floorplan,flow/cluster/power_grid.tcl,$(G1S)/floorplan.tcl $(G1S)/power_grid.tcl))
-$(eval $(call g1-cluster-stage,scan_swap,3_scan_swap,2_power_grid,flow/scan_swap.tcl,$(G1S)/scan.tcl))
-$(eval $(call g1-cluster-stage,place_global,4_place_global,3_scan_swap,flow/place_global.tcl,$(G1S)/place.tcl))
-$(eval $(call g1-cluster-stage,scan_stitch,5_scan_stitch,4_place_global,flow/cluster/scan_stitch.tcl,$(G1S)/scan.tcl))
-$(eval $(call g1-cluster-stage,place_detail,6_place,5_scan_stitch,flow/place_detail.tcl,$(G1S)/place.tcl $(G1S)/floorplan.tcl))
-$(eval $(call g1-cluster-stage,cts,7_cts,6_place,flow/cluster/cts.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/cts.tcl $(CTS_HOOK),STAGE_HOOK=$(CTS_HOOK)))
-$(eval $(call g1-cluster-stage,global_route,8_global_route,7_cts,flow/cluster/global_route.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
-$(eval $(call g1-cluster-stage,route,9_route,8_global_route,flow/cluster/route.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
-$(eval $(call g1-cluster-stage,eco,10_eco,9_route,flow/cluster/eco.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
-$(eval $(call g1-cluster-stage,recover,11_recover,10_eco,flow/cluster/recover.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl,CLOCK_TREE_BUILT=1))
-$(eval $(call g1-cluster-stage,finish,12_final,11_recover,flow/cluster/finish.tcl,$(G1_CLUSTER_LATE_COMMON) $(G1S)/route.tcl $(FINISH_HOOK),CLOCK_TREE_BUILT=1 STAGE_HOOK=$(FINISH_HOOK)))
-endif
-endif
-
-.PHONY: g1-cluster-synth g1-cluster-place g1-cluster-cts g1-cluster-global-route g1-cluster-route g1-cluster-finish
-g1-cluster-synth: g1-sources $(G1_CLUSTER_DIR)/synth/$(CLUSTER).v
-g1-cluster-place: g1-sources $(G1_CLUSTER_DIR)/6_place.odb
-g1-cluster-cts: g1-sources $(G1_CLUSTER_DIR)/7_cts.odb
-g1-cluster-global-route: g1-sources $(G1_CLUSTER_DIR)/8_global_route.odb
-g1-cluster-route: g1-sources $(G1_CLUSTER_DIR)/9_route.odb
-g1-cluster-finish: g1-sources $(G1_CLUSTER_DIR)/12_final.odb
-
-# the release's later targets on the grade's cluster, its final database and the tile's files taken as they are
-G1_CLUSTER_BUILT := $(G1_CLUSTER_DIR)/12_final.odb $(G1_CLUSTER_DIR)/10_eco.odb $(G1_TILE_VIEW_FILES) \
-	$(G1_TILE_DIR)/12_final.odb $(G1_TILE_DIR)/10_eco.odb $(G1_TILE_DIR)/$(TILE).gds
-g1-cluster-release-%: g1-cluster-finish
-	$(MAKE) g1-tile-gds
-	$(MAKE) $(call g1-cluster,$(G1_CLUSTER_DIR),$(G1_CLUSTER_SETTINGS),$(SYNTH_TOOL),$(G1_TILE_DIR)) \
-	    $(addprefix -o ,$(G1_CLUSTER_BUILT)) cluster-$*
+# The cluster through the release's target cluster-NAME as g1-cluster-NAME, around the grade's tile: the tile's
+# files first, in a make call on the tile's threads, then the cluster's call, which takes them as they are.
+G1_TILE_BUILT := $(G1_TILE_VIEW_FILES) $(G1_TILE_DIR)/$(TILE).gds $(G1_TILE_DIR)/12_final.odb $(G1_TILE_DIR)/10_eco.odb
+G1_CLUSTER_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(G1_TILE_DIR)/views/$(TILE).lef
+g1-cluster-%: g1-sources
+	$(MAKE) $(call g1-tile,$(G1_TILE_DIR),$(G1_TILE_SETTINGS)) SYNTH_LEAK_PRICE=$(G1_TILE_LEAK_PRICE) \
+	    THREADS=$(G1_TILE_THREADS) $(G1_TILE_BUILT)
+	$(MAKE) $(call g1-tile,$(G1_TILE_DIR),$(G1_TILE_SETTINGS)) \
+	    $(call g1-cluster,$(G1_CLUSTER_DIR),$(G1_CLUSTER_SETTINGS),$(G1_TILE_DIR)) \
+	    SYNTH_LEAK_PRICE=$(G1_CLUSTER_LEAK_PRICE) $(addprefix -o ,$(G1_TILE_BUILT)) cluster-$*
 
 # the speed grade's own build in the plan's terms, at placement and at global routing
 .PHONY: g1-report-place g1-report-route-global
@@ -245,12 +174,10 @@ g1-timing-summary-fault:
 
 # The whole sign-off of each level of the speed grade, at the release bars unless SIGNOFF_FLAGS says otherwise;
 # the cluster's reads the tile's report.
-.PHONY: g1-tile-signoff g1-cluster-gds g1-cluster-signoff release-2.0
+.PHONY: g1-tile-signoff g1-cluster-signoff release-2.0
 g1-tile-signoff:
 	$(MAKE) g1-tile-gds
 	$(PIN) signoff run signoff/$(TILE)_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)_1ghz
-
-g1-cluster-gds: g1-cluster-release-gds
 
 g1-cluster-signoff: g1-cluster-gds
 	$(PIN) signoff run signoff/$(CLUSTER)_1ghz.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$(CLUSTER)_1ghz

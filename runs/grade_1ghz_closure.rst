@@ -60,7 +60,8 @@ commit 5d30f60 with the speed grade's settings folder not yet committed
 (``grade_1ghz/settings`` as committed in the next commit, but for
 ``place.tcl``, which was the release's); the cluster's stages then ran
 through the release's own make rules on the grade's folder, which the
-grade's own stage rules have since replaced with the same scripts::
+grade's own stage rules replaced for a while with the same scripts, and
+which run them again since the mending after 33afcbd::
 
     make g1-cluster-global-route CPUS=0-7 THREADS=8 G1_CLUSTER_LEAK_PRICE=0.05
     make g1-report-route-global CPUS=0-7 THREADS=8
@@ -127,7 +128,8 @@ Change, on attempt 1: placement repair aims 60 ps past zero
 (``grade_1ghz/settings/hisq_cluster/place.tcl``), and timing-driven global
 placement weights the nets of 20% of the endpoints instead of 10% and
 times the ports against the tree's latency
-(``grade_1ghz/flow/place_global.tcl``, options from the settings).
+(``grade_1ghz/flow/place_global.tcl``, options from the settings; the
+script is at 7078b2c to 7995968, removed once no setting used it).
 Command, on eight threads, at 7078b2c with those changes::
 
     make g1-cluster-global-route CPUS=0-7 THREADS=8 G1_CLUSTER_LEAK_PRICE=0.05
@@ -169,7 +171,8 @@ slew.
 
 Change, on attempt 2: before repair, detailed placement swaps each of the
 167 ICGx1 (RVT) gates for ICGx3 LVT, a cell with the same pins
-(``grade_1ghz/flow/place_detail.tcl``; ``clock_gate_master`` in the
+(``grade_1ghz/flow/place_detail.tcl``, at 75ba669 to 7995968 and removed
+with the setting; ``clock_gate_master`` in the
 settings). Command as for attempt 2, at d8914c3 with that change.
 
 =============================================  ================  ================
@@ -291,3 +294,15 @@ The sign-off's worst path is link_valid into the clock gate of link
 slot 0, a port into a clock gate, the class of RTL change 2. The check
 ends open, on the row of ``tb/pending``. The rest of the sign-off was
 not run on this database.
+
+Mending after 33afcbd
+---------------------
+
+The speed grade's settings now source the release's and set only what
+differs (the LVT twins of the cluster's clock buffers, the tile's M5
+pitch), the placement scripts that no setting used any more are gone, and
+the cluster runs through the release's own make targets again, around
+the grade's tile. Rebuilt so (``make g1-cluster-place CPUS=0-7
+THREADS=7``), the tile's final DEF, placed DEF and views and the
+cluster's synthesized netlist and placed DEF came out byte-identical to
+those built before the change.

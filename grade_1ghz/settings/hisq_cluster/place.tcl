@@ -1,6 +1,2 @@
-set place_density 0.60
-set port_buffer BUFx2_ASAP7_75t_R
-
-# setup repair before the clock tree aims this far past zero, in ps; the 60 ps of attempt 2 cost more at
-# global routing than they gained (run record "Speed grade at 1 GHz, closure")
-set setup_margin 20
+# the release's settings (flow/settings/hisq_cluster/place.tcl), unchanged at the speed grade
+source [file join [file dirname [info script]] .. .. .. flow settings hisq_cluster place.tcl]

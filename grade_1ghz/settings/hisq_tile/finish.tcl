@@ -1,5 +1,2 @@
-# fill without decaps, whose first metal could break spacing to the routed wires; each gap takes the implant of its row
-set filler_cells {}
-foreach flavor {R L SL} {
-    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
+# the release's settings (flow/settings/hisq_tile/finish.tcl), unchanged at the speed grade
+source [file join [file dirname [info script]] .. .. .. flow settings hisq_tile finish.tcl]

@@ -1,5 +1,2 @@
-set place_density 0.66
-set port_buffer BUFx2_ASAP7_75t_R
-
-# setup repair before the clock tree aims this far past zero, in ps
-set setup_margin 20
+# the release's settings (flow/settings/hisq_tile/place.tcl), unchanged at the speed grade
+source [file join [file dirname [info script]] .. .. .. flow settings hisq_tile place.tcl]

@@ -212,7 +212,8 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
   1.1's patched copy (`make g1-sources`, no RTL change yet); its
   constraints are a copy of the release's with the core period at
   1.000 ns and the tile's port budgets at 0.60 ns each way; its settings
-  are the release's with the changes its runs called for; its tile
+  source the release's and change only what its runs called for (the
+  cluster's LVT clock buffers, the tile's M5 strap pitch); its tile
   floorplan keeps release 1.1's outline. Its sign-off configurations are
   `signoff/hisq_tile_1ghz.toml` and `signoff/hisq_cluster_1ghz.toml`,
   with the specification's limits, and a [frozen] table that holds both
@@ -270,7 +271,7 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
 |---|---|
 | `make g1-trial`, `make g1-trial-route-global` | the trial: release 1.1's RTL and flow at 1.000 ns, to placement, then to global routing |
 | `make g1-tile-NAME` | the release's tile target NAME (place, gds, views, ...) on the 1 GHz tile |
-| `make g1-cluster-place`, `make g1-cluster-global-route`, `make g1-cluster-finish` | the 1 GHz cluster through its own stage rules |
+| `make g1-cluster-NAME` | the release's cluster target NAME (place, global-route, finish, gds, ...) on the 1 GHz cluster, around the 1 GHz tile |
 | `make g1-report-place`, `make g1-report-route-global` | timing at SS in the plan's terms: endpoints by slack bin, worst paths by unit and class |
 | `make g1-tile-early`, `make g1-cluster-early` | each level's early sign-off on its placement (in CI) |
 | `make g1-bench`, `make g1-bench-tile`, `make g1-bench-four-state`, `make g1-bench-limit`, `make g1-bench-random-start`, `make g1-bench-monitors`, `make g1-bench-monitors-fault` | the bench at the 1 GHz clock: sign-off bench with coverage and mutants at each level, the simulator's runs, the monitors and their fault cases |
