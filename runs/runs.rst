@@ -329,3 +329,23 @@ figure that the stage does not have yet.
      - --
      - --
      - 5d30f60 with the bench targets uncommitted, ``make g1-bench g1-bench-tile g1-bench-four-state g1-bench-limit g1-bench-random-start g1-bench-monitors g1-bench-monitors-fault CPUS=12-14``
+   * - `grade_1ghz_signoff <grade_1ghz_signoff.rst>`_
+     - hisq_tile at 1 GHz
+     - whole sign-off at the release bars: SIGNOFF PASS, 29 checks; the first run (79bd636) failed IR drop (0.55%) and the record
+     - +24.2 ps
+     - 0
+     - +10.6 ps
+     - --
+     - 0
+     - die 96.12 x 48.06 um, 64.7%
+     - 6a789c6, ``make g1-tile-signoff CPUS=0-7 THREADS=8``
+   * - `grade_1ghz_signoff <grade_1ghz_signoff.rst>`_
+     - hisq_cluster at 1 GHz
+     - routed with attempt 1's settings; the sign-off's slack check alone, open on tb/pending
+     - -103.5 ps
+     - -31.05 ns
+     - +7.4 ps
+     - 0
+     - --
+     - die 416.88 x 297.00 um
+     - 6a789c6, ``make g1-cluster-finish CPUS=8-14 THREADS=7``; ``signoff run signoff/hisq_cluster_1ghz.toml --only slack -j 4``

@@ -267,6 +267,23 @@ Speed grade at 1 GHz). It is not released: its cluster does not meet
   input register alone would take an iteration over 21,500 cycles twice
   over, and what it needs with it.
 
+Figures of the speed grade (sign-off excerpts in runs/grade_1ghz_signoff.rst):
+
+| target | limit | measured | run |
+|---|---|---|---|
+| tile whole sign-off at 1 GHz, release bars | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | 6a789c6, `make g1-tile-signoff CPUS=0-7 THREADS=8` |
+| tile setup WNS at SS / hold WNS at FF | 0 | +24.2 / +10.6 ps | same |
+| tile static IR drop | 0.5% | 0.274% | same |
+| tile power / synthesized cells | reported / 34,200 | 6.27 mW / 17,731 | same |
+| cluster setup WNS at SS, sign-off's slack check on its routed database | 0 | -103.5 ps, 1,144 of 34,294 endpoints (open, `tb/pending`) | 6a789c6, `make g1-cluster-finish CPUS=8-14 THREADS=7`, then `signoff run signoff/hisq_cluster_1ghz.toml --only slack` |
+| cluster hold WNS, same check | 0 | +7.4 ps | same |
+| cluster setup WNS at SS, global routes, best attempt | 0 | -129.8 ps | 7078b2c, attempt 1, `make g1-report-route-global` |
+| iteration cycles, bench workload at 1 GHz | at most 21,500 | 21,172 | 5d30f60, `make g1-bench-four-state` |
+| outer-pass latency to red_sum at 1 GHz | at most 18 cycles | 16 | 5d30f60, `make g1-bench-monitors` |
+| line / branch coverage, cluster / tile | 90% / 90% | 99.3 / 98.8%, 100 / 100% | 5d30f60, `make g1-bench g1-bench-tile` |
+| mutants caught, cluster / tile | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 / 30 of 30, 19 of 20 | same |
+| CI, clean clone, 15 cores | 20 minutes | 811 s, 42 checks passed | ce2d8ce, `.ci/run` |
+
 | command | result |
 |---|---|
 | `make g1-trial`, `make g1-trial-route-global` | the trial: release 1.1's RTL and flow at 1.000 ns, to placement, then to global routing |
