@@ -23,6 +23,7 @@ aebebb0     all 15       36, six lanes                          962 s     all pa
 60104bc     all 15       42, seven lanes                        994 s     41 pass,
                                                                           1 fail
 ce2d8ce     all 15       42, seven lanes                        811 s     all pass
+49180a2     all 15       42, seven lanes                        858 s     all pass
 ==========  ===========  =====================================  ========  =========
 
 The CI run of the landing of 49f3c85, on the service's own machine,
@@ -124,3 +125,5 @@ At ce2d8ce, with the check mended, a clean clone passed all 42 checks in
 ``bench-tile`` 760 s on one, ``cluster-early`` 300 s, ``g1-cluster-place``
 299 s and ``g1-cluster-early`` 298 s. Eight cores were not measured with
 the seventh lane.
+At 49180a2, after the speed grade's cluster went back to the release's
+make targets, a clean clone passed the same 42 checks in 858 s.

@@ -282,7 +282,7 @@ Figures of the speed grade (sign-off excerpts in runs/grade_1ghz_signoff.rst):
 | outer-pass latency to red_sum at 1 GHz | at most 18 cycles | 16 | 5d30f60, `make g1-bench-monitors` |
 | line / branch coverage, cluster / tile | 90% / 90% | 99.3 / 98.8%, 100 / 100% | 5d30f60, `make g1-bench g1-bench-tile` |
 | mutants caught, cluster / tile | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 / 30 of 30, 19 of 20 | same |
-| CI, clean clone, 15 cores | 20 minutes | 811 s, 42 checks passed | ce2d8ce, `.ci/run` |
+| CI, clean clone, 15 cores | 20 minutes | 858 s, 42 checks passed (811 s at ce2d8ce) | 49180a2, `.ci/run` |
 
 | command | result |
 |---|---|
@@ -383,8 +383,8 @@ Figures of the speed grade (sign-off excerpts in runs/grade_1ghz_signoff.rst):
   and its power leaves out glitches. Nothing here checks these further.
 - Coverage leaves 11 lines and 8 branches of the cluster unreached.
 - CI meets its aim of 20 minutes on this machine's 15 cores: on a clean
-  clone at ce2d8ce, with the speed grade's lane, the 42 checks passed in
-  811 s (13.5 minutes); without it, 36 checks had taken 872 s at 5c0e112
+  clone at 49180a2, with the speed grade's lane, the 42 checks passed in
+  858 s (14.3 minutes; 811 s at ce2d8ce); without it, 36 checks had taken 872 s at 5c0e112
   and 961 s at ff77d92. Pinned to eight cores (cb9e511, six lanes) they
   took 1,231 s, 31 s over the aim; eight cores have not been measured
   with the seventh lane. Run one after another they had taken 39.8
