@@ -22,6 +22,8 @@ SIMULATE = $(PIN) poppy sim -nospecify --threads $(SIM_THREADS)
 # the testbench in the simulator, in four states or from a random two-state start of the design
 BENCH_SIM = $(PIN) poppy sim --threads 1 --top hisq_cluster_tb
 random_start = --two-state=random:$(1) --two-state-module hisq_cluster --two-state-no-assert
+# the bench's design with another VECTOR_MULTIPLIERS; the bench passes it on only with the macro defined
+vector_multipliers = -D SET_VECTOR_MULTIPLIERS -G VECTOR_MULTIPLIERS=$(1)
 
 # every tool that the flow and its checks call
 .PHONY: tools-check
