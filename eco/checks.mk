@@ -43,6 +43,8 @@ bench-cluster-release:
 # The LIMIT runs, which the ECO's sign-off takes as a second bench that does not count at a release,
 # in the simulator in four states, as release checks and in CI.
 ECO_LIMIT_RUNS := limit_lower limit_at_done limit_raise limit_refused limit_timing limit_twice limit_resets limit_last_sum
+ECO_RESET_RUNS_corrections := core_reset_access
+ECO_RESET_RUNS := $(ECO_RESET_RUNS_$(ECO))
 .PHONY: eco-bench-limit
 eco-bench-limit: eco-sources
 	$(MAKE) eco-bench-four-state BENCH_RUNS_FOUR_STATE="$(ECO_LIMIT_RUNS)"
@@ -69,7 +71,7 @@ endef
 .PHONY: eco-bench-monitors eco-bench-monitors-fault
 eco-bench-monitors: eco-sources $(ECO_SIM_DIR)/files.f
 	@rm -rf $(ECO_MONITOR_DIR) && mkdir -p $(ECO_MONITOR_DIR)
-	$(foreach run,$(BENCH_RUNS) $(ECO_LIMIT_RUNS),$(call eco-monitor-run,$(run),$(ECO_MONITOR_DIR)/$(run).log)$(newline))
+	$(foreach run,$(BENCH_RUNS) $(ECO_LIMIT_RUNS) $(ECO_RESET_RUNS),$(call eco-monitor-run,$(run),$(ECO_MONITOR_DIR)/$(run).log)$(newline))
 	@grep -h "^monitor limit: " $(ECO_MONITOR_DIR)/*.log
 
 # A design that stays busy for a cycle after its last iteration must be reported by the limit monitor, and a
@@ -83,3 +85,25 @@ eco-bench-monitors-fault: eco-sources $(ECO_SIM_DIR)/files.f
 	! $(BENCH_SIM) -f $(ECO_SIM_DIR)/files.f $(ECO_MONITOR_FILES) tests/cases/iteration_limit_monitor_faults/inactive_column.sv \
 	    +test=workload +period_ns=1.176 > $(ECO_MONITOR_FAULTS)/inactive_column.log 2>&1
 	grep -m 1 "mutant monitor: tile 6 not active at column 1 in an array advance" $(ECO_MONITOR_FAULTS)/inactive_column.log
+
+# The workload with the vector unit at each VECTOR_MULTIPLIERS from 2 to 6, in four states: the results must
+# match the cases at every N, and each run prints the lengths of the vector passes and of the iteration.
+ECO_MULTIPLIERS := 2 3 4 5 6
+ECO_MULTIPLIER_DIR := $(ECO_SIM_DIR)/multipliers
+.PHONY: eco-bench-multipliers eco-bench-reset-access
+# $(call multiplier-run,N,LOG)
+define multiplier-run
+	$(BENCH_SIM) $(call vector_multipliers,$(1)) -f $(ECO_SIM_DIR)/files.f +test=workload +period_ns=1.176 > $(2) 2>&1 \
+	    || { tail -n 20 $(2); echo "bench: workload at N = $(1) failed in the simulator"; exit 1; }
+	tail -n 1 $(2) | grep -qx "BENCH PASS" || { tail -n 20 $(2); echo "bench: workload at N = $(1) did not pass"; exit 1; }
+	grep -qx "vector multipliers $(1)" $(2) || { echo "bench: the run at N = $(1) built another N"; exit 1; }
+endef
+
+eco-bench-multipliers: eco-sources $(ECO_SIM_DIR)/files.f
+	@rm -rf $(ECO_MULTIPLIER_DIR) && mkdir -p $(ECO_MULTIPLIER_DIR)
+	$(foreach count,$(ECO_MULTIPLIERS),$(call multiplier-run,$(count),$(ECO_MULTIPLIER_DIR)/$(count).log)$(newline))
+	grep -H "FIGURE" $(ECO_MULTIPLIER_DIR)/*.log
+
+# the register accesses that meet a core reset, in four states
+eco-bench-reset-access: eco-sources
+	$(MAKE) eco-bench-four-state BENCH_RUNS_FOUR_STATE="$(ECO_RESET_RUNS)"

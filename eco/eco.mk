@@ -1,10 +1,13 @@
-# Functional ECO on a release: the frozen sources stay as released, and eco/NAME/*.patch
-# (unified diffs for patch -p1, against the repository's root) are applied to copies.
-ECO ?= iteration_limit
+# Functional ECOs on a release: the frozen sources stay as released, and eco/NAME/*.patch (unified diffs
+# for patch -p1, against the repository's root) are applied to copies. An ECO on another ECO's database
+# applies that ECO's patches first and starts from its final database.
+ECO ?= corrections
+ECO_BASE_corrections := iteration_limit
+ECO_BASE := $(ECO_BASE_$(ECO))
 ECO_DIR := build/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := rtl tb model tests/cases
+ECO_PATCHES := $(foreach name,$(ECO_BASE) $(ECO),$(sort $(wildcard eco/$(name)/*.patch)))
+ECO_COPIED := rtl tb model tests/cases constraints scripts
 
 .PHONY: eco-sources eco-sources-check
 
@@ -15,7 +18,7 @@ $(ECO_DIR)/stamps/sources: $(ECO_PATCHES) $(ECO_COPIED) FORCE
 $(ECO_SRC)/.applied: $(ECO_DIR)/stamps/sources
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r rtl tb model constraints scripts $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 --fuzz=0 --no-backup-if-mismatch --batch -d $(ECO_SRC) < $$patch || exit 1; \
@@ -30,48 +33,62 @@ eco-sources-check: eco-sources release-sources-check
 # Synthesis of the patched RTL with the release's script and settings; files.synth of the ECO's sign-off.
 # The tile is a cell of its Liberty view, as in the release.
 ECO_DESIGN := designs/$(CLUSTER)_$(ECO).json
+ECO_SDC := $(if $(filter constraints,$(foreach patch,$(ECO_PATCHES),$(basename $(notdir $(patch))))),$(ECO_SRC)/constraints/$(CLUSTER).sdc,$(CLUSTER_SDC))
+ECO_STAMPED_CONSTRAINTS := $(if $(filter-out $(CLUSTER_SDC),$(ECO_SDC)),$(ECO_SRC)/constraints)
 ECO_RTL = $(filter-out $(ECO_SRC)/rtl/$(TILE).sv,$(call design_files,$(ECO_DESIGN)))
 ECO_NETLIST := $(ECO_DIR)/synth/$(CLUSTER).v
 
 .PHONY: eco-synth eco-release-timing eco-patch eco-edit eco-route eco-repair eco-final eco-gds eco-from-release
 
 $(ECO_DIR)/stamps/synth: $(ECO_SRC)/.applied $(ECO_DESIGN) tools/synth.tcl $(CLUSTER_CONSTRAINTS) $(CLUSTER_MACRO_LIBERTY) FORCE
-	@$(STAMP) $@ $(filter-out FORCE $(ECO_SRC)/.applied,$^) $(ECO_SRC)/rtl -- $(SYNTH_TOOL) $(THREADS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(ECO_RTL)
+	@$(STAMP) $@ $(filter-out FORCE $(ECO_SRC)/.applied,$^) $(ECO_SRC)/rtl $(ECO_STAMPED_CONSTRAINTS) -- $(SYNTH_TOOL) $(THREADS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(ECO_RTL)
 
 $(ECO_NETLIST): $(ECO_DIR)/stamps/synth
 	@mkdir -p $(ECO_DIR)/logs
 	SYNTH_TOP=$(CLUSTER) SYNTH_RESET="rst_n cfg_rst_n" SYNTH_OUT=$(ECO_DIR)/synth \
-	SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(CLUSTER_SDC) SDC_MODE=layout \
+	SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(ECO_SDC) SDC_MODE=layout \
 	SYNTH_MACRO_LIBERTY="$(CLUSTER_MACRO_LIBERTY)" SYNTH_MACRO_LEF="$(CLUSTER_MACRO_LEF)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	    $(SYNTHESIZE) > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -n 30 $(ECO_DIR)/logs/synth.log; exit 1; }
 
 eco-synth: $(ECO_NETLIST)
 
-# The release's timing on its extracted wires: worst slacks, which the repair keeps, and the nets
+# The start: the release's routed database, or the final database and netlist of the ECO beneath, which a
+# make of its own brings up to date.
+ifeq ($(ECO_BASE),)
+ECO_START := $(CLUSTER_DIR)/12_final
+ECO_START_SYNTH := $(CLUSTER_DIR)/synth/$(CLUSTER).v
+else
+ECO_BASE_DIR := build/eco/$(ECO_BASE)
+ECO_START := $(ECO_BASE_DIR)/final
+ECO_START_SYNTH := $(ECO_BASE_DIR)/synth/$(CLUSTER).v
+$(ECO_START).odb $(ECO_START_SYNTH): FORCE
+	$(MAKE) ECO=$(ECO_BASE) $@
+endif
+
+# The start's timing on its extracted wires: worst slacks, which the repair keeps, and the nets
 # with little setup slack, which the patch leaves without new loads.
 ECO_RELEASE_TIMING := $(ECO_DIR)/reports/release/critical_nets.txt
 ECO_COMMON := eco/procs.tcl $(CLUSTER_FLOW_COMMON) $(CLUSTER_LATE_COMMON) $(CLUSTER_SETTINGS)/route.tcl
-$(ECO_DIR)/stamps/release_timing: $(CLUSTER_DIR)/12_final.odb eco/release_timing.tcl $(ECO_COMMON) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(LAYOUT_TOOL) $(THREADS)
+$(ECO_DIR)/stamps/release_timing: $(ECO_START).odb eco/release_timing.tcl $(ECO_COMMON) $(ECO_SRC)/.applied FORCE
+	@$(STAMP) $@ $(filter-out FORCE $(ECO_SRC)/.applied,$^) $(ECO_STAMPED_CONSTRAINTS) -- $(LAYOUT_TOOL) $(THREADS)
 
 $(ECO_RELEASE_TIMING): $(ECO_DIR)/stamps/release_timing
 	@mkdir -p $(ECO_DIR)/logs
-	$(cluster_layout) BUILD=$(CLUSTER_DIR) STAGE_INPUT=12_final ECO_BUILD=$(ECO_DIR) CLOCK_TREE_BUILT=1 \
-	    $(LAYOUT) eco/release_timing.tcl > $(ECO_DIR)/logs/release_timing.log 2>&1 \
+	$(cluster_layout) SDC=$(ECO_SDC) BUILD=$(dir $(ECO_START)) STAGE_INPUT=$(notdir $(ECO_START)) ECO_BUILD=$(ECO_DIR) \
+	    CLOCK_TREE_BUILT=1 $(LAYOUT) eco/release_timing.tcl > $(ECO_DIR)/logs/release_timing.log 2>&1 \
 	    || { tail -n 30 $(ECO_DIR)/logs/release_timing.log; exit 1; }
 
 # The difference on the cones of the changed pins (eco/NAME/changes.txt), against the netlist of the
 # release's routed database: new cells down to the nets that the release already has, and the old cones.
-ECO_START := $(CLUSTER_DIR)/12_final
 $(ECO_DIR)/stamps/patch: $(ECO_NETLIST) $(ECO_START).odb $(ECO_RELEASE_TIMING) eco/cone_patch.py eco/$(ECO)/changes.txt \
 	$(CLUSTER_MACRO_LIBERTY) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_START).v $(CLUSTER_DIR)/synth/$(CLUSTER).v
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_START).v $(ECO_START_SYNTH)
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
 	@mkdir -p $(ECO_DIR)/logs
 	$(PIN) python3 eco/cone_patch.py --release $(ECO_START).v --patched $(ECO_NETLIST) --changes eco/$(ECO)/changes.txt \
-	    --critical $(ECO_RELEASE_TIMING) --release-synthesis $(CLUSTER_DIR)/synth/$(CLUSTER).v \
+	    --critical $(ECO_RELEASE_TIMING) --release-synthesis $(ECO_START_SYNTH) \
 	    $(addprefix --liberty ,$(CLUSTER_MACRO_LIBERTY)) --prefix $(ECO)_ --out $@ > $(ECO_DIR)/logs/patch.log 2>&1 \
 	    || { tail -n 30 $(ECO_DIR)/logs/patch.log; exit 1; }
 	grep "^cone_patch" $(ECO_DIR)/logs/patch.log
@@ -83,12 +100,12 @@ eco-patch: $(ECO_DIR)/patch.tcl
 # both corners in each session, with the tree built.
 # $(call eco-stage,NAME,INPUT CHECKPOINT,SCRIPT,FILES,ENVIRONMENT)
 define eco-stage
-$(ECO_DIR)/stamps/$(1): $(2).odb $(3) $(4) $(ECO_COMMON) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(LAYOUT_TOOL) $$(THREADS) $(5)
+$(ECO_DIR)/stamps/$(1): $(2).odb $(3) $(4) $(ECO_COMMON) $(ECO_SRC)/.applied FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE $(ECO_SRC)/.applied,$$^) $(ECO_STAMPED_CONSTRAINTS) -- $$(LAYOUT_TOOL) $$(THREADS) $(5)
 
 $(ECO_DIR)/$(1).odb: $(ECO_DIR)/stamps/$(1)
 	@mkdir -p $(ECO_DIR)/logs
-	$$(cluster_layout) BUILD=$(dir $(2)) STAGE_INPUT=$(notdir $(2)) ECO_BUILD=$(ECO_DIR) CLOCK_TREE_BUILT=1 $(5) \
+	$$(cluster_layout) SDC=$(ECO_SDC) BUILD=$(dir $(2)) STAGE_INPUT=$(notdir $(2)) ECO_BUILD=$(ECO_DIR) CLOCK_TREE_BUILT=1 $(5) \
 	    $$(LAYOUT) $(3) > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(ECO_DIR)/logs/$(1).log; exit 1; }
 endef
 
@@ -138,6 +155,13 @@ eco_as_built = $(if $(ECO_FROM_RELEASE),$(addprefix -o ,$(ECO_CHECK_RELEASE_FILE
 .PHONY: release-1.1 eco-signoff eco-release-checks eco-size eco-vt-mix eco-scan-shift eco-scan-shift-fault \
 	eco-flat-timing eco-bench-four-state eco-views eco-handoff eco-handoff-check eco-handoff-check-fault
 
+# The tile's whole sign-off with an ECO's constraints, where the ECO changes them: release 1.0's routed tile,
+# which the cluster's sign-off of the ECO reads as its level.
+.PHONY: eco-tile-signoff
+eco-tile-signoff:
+	$(MAKE) $(eco_as_built) eco-sources $(TILE_GDS)
+	$(PIN) signoff run signoff/$(TILE)_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TILE)_$(ECO)
+
 # whole sign-off, on four cores as the release cluster's
 eco-signoff:
 	$(MAKE) $(eco_as_built) $(ECO_GDS)
@@ -173,10 +197,19 @@ eco-scan-shift-fault:
 	    grep -E "$${case#*:}" $(eco_scan_faults)/$$name.log || exit 1; \
 	done
 
-# with the parasitics that the ECO's final step writes, as the release's finish stage writes its own
+# with the parasitics that the ECO's final step writes, as the release's finish stage writes its own; the
+# script is the ECO's copy, which reads the ECO's constraints
+ECO_FLAT_DIR := $(ECO_CHECKS)/flat_timing
 eco-flat-timing:
-	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb cluster-flat-timing FLAT_CLUSTER_NETLIST=$(ECO_DIR)/final.v \
-	    FLAT_CLUSTER_SPEF=$(ECO_DIR)/final.spef FLAT_DIR=$(ECO_CHECKS)/flat_timing
+	$(MAKE) $(eco_as_built) eco-sources $(ECO_DIR)/final.odb $(TILE_DIR)/12_final.odb
+	@mkdir -p $(ECO_FLAT_DIR)
+	for mode in func shift; do \
+	    FLAT_CLUSTER_NETLIST=$(ECO_DIR)/final.v FLAT_CLUSTER_SPEF=$(ECO_DIR)/final.spef \
+	        FLAT_TILE_NETLIST=$(TILE_DIR)/12_final.v FLAT_TILE_SPEF=$(TILE_DIR)/12_final.spef FLAT_MODE=$$mode \
+	        FLAT_REPORT=$(ECO_FLAT_DIR)/$$mode.rpt $(LAYOUT) $(ECO_SRC)/scripts/flat_timing.tcl > $(ECO_FLAT_DIR)/$$mode.log 2>&1 \
+	        || { grep -E "^(Error|flat timing)" $(ECO_FLAT_DIR)/$$mode.log; cat $(ECO_FLAT_DIR)/$$mode.rpt 2> /dev/null; exit 1; }; \
+	done
+	cat $(ECO_FLAT_DIR)/func.rpt $(ECO_FLAT_DIR)/shift.rpt
 
 # the patched RTL and bench's file list for the simulator, made as the release's is
 $(ECO_SIM_DIR)/files.f: $(ECO_SRC)/.applied $(ECO_DESIGN)
@@ -196,7 +229,7 @@ eco-views:
 	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb
 	@mkdir -p $(ECO_CLUSTER)
 	ln -sfn ../final.odb $(ECO_CLUSTER)/12_final.odb
-	$(MAKE) -o $(ECO_CLUSTER)/12_final.odb cluster-views CLUSTER_DIR=$(ECO_CLUSTER)
+	$(MAKE) -o $(ECO_CLUSTER)/12_final.odb cluster-views CLUSTER_DIR=$(ECO_CLUSTER) CLUSTER_SDC=$(ECO_SDC)
 
 # as make handoff gathers it, with the ECO cluster in place of the release's
 eco-handoff:
@@ -223,6 +256,8 @@ eco-handoff-check:
 eco-handoff-check-fault:
 	$(MAKE) handoff-check-fault HANDOFF_DIR=$(ECO_HANDOFF) CHECKS_DIR=$(ECO_CHECKS)
 
+# an ECO's own release checks, beside those of every ECO
+ECO_OWN_CHECKS_corrections := eco-bench-reset-access eco-bench-multipliers
 eco-release-checks:
 	$(MAKE) eco-size
 	$(MAKE) eco-vt-mix
@@ -232,6 +267,7 @@ eco-release-checks:
 	$(MAKE) eco-bench-limit
 	$(MAKE) eco-bench-monitors
 	$(MAKE) eco-bench-monitors-fault
+	$(foreach check,$(ECO_OWN_CHECKS_$(ECO)),$(MAKE) $(check)$(newline))
 	$(MAKE) eco-handoff
 	$(MAKE) eco-handoff-check
 	$(MAKE) eco-handoff-check-fault
@@ -241,10 +277,21 @@ eco-release-checks:
 release-1.1:
 	$(MAKE) tile-signoff
 	$(MAKE) cluster-gds
-	$(MAKE) eco-gds
-	$(MAKE) eco-sources-check
-	$(MAKE) eco-signoff
-	$(MAKE) eco-release-checks
+	$(MAKE) ECO=iteration_limit eco-gds
+	$(MAKE) ECO=iteration_limit eco-sources-check
+	$(MAKE) ECO=iteration_limit eco-signoff
+	$(MAKE) ECO=iteration_limit eco-release-checks
+
+# Release 1.2 from a clean checkout: release 1.1's cluster, its ECO on it, the tile's whole sign-off with
+# the new constraints, then the cluster's whole sign-off and release checks.
+.PHONY: release-1.2
+release-1.2:
+	$(MAKE) cluster-gds
+	$(MAKE) ECO=corrections eco-gds
+	$(MAKE) ECO=corrections eco-sources-check
+	$(MAKE) ECO=corrections eco-tile-signoff
+	$(MAKE) ECO=corrections eco-signoff
+	$(MAKE) ECO=corrections eco-release-checks
 
 # the picture of the ECO's cells in the README, from the ECO's final DEF
 .PHONY: eco-picture

@@ -88,9 +88,9 @@ g1-trial-report-route-global:
 # final DEFs (release 1.0's tile, the ECO's cluster), committed in grade_1ghz/release_1.1/; the check makes
 # them again and compares them with those committed.
 .PHONY: g1-outline-extract g1-outline-check g1-outline-extract-fault
-$(G1)/outline/$(CLUSTER).def: $(ECO_DIR)/final.odb grade_1ghz/extract_outline.py
+$(G1)/outline/$(CLUSTER).def: build/eco/iteration_limit/final.odb grade_1ghz/extract_outline.py
 	@mkdir -p $(G1)/outline
-	python3 grade_1ghz/extract_outline.py --def $(ECO_DIR)/final.def \
+	python3 grade_1ghz/extract_outline.py --def build/eco/iteration_limit/final.def \
 	    --source "release 1.1's routed cluster (make eco-gds, final.def)" --out $@
 
 $(G1)/outline/$(TILE).def: $(TILE_DIR)/12_final.odb grade_1ghz/extract_outline.py

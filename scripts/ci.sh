@@ -78,13 +78,16 @@ lane_models=(
     bench-monitors
 )
 # the simulator's runs: four states, the fault runs of the release bench's monitors, the ECO bench's
-# monitors with their fault runs, and the LIMIT runs
+# monitors with their fault runs, the LIMIT runs, the register accesses that meet a core reset, and the
+# workload at each number of vector multipliers
 lane_simulation=(
     bench-four-state
     bench-monitors-fault
     eco-bench-monitors
     eco-bench-monitors-fault
     eco-bench-limit
+    eco-bench-reset-access
+    eco-bench-multipliers
 )
 lanes=(bench cluster grade layout tile_bench models simulation)
 # each lane's share of the cores, in fifteenths
