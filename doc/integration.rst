@@ -57,15 +57,16 @@ period of its pin.
 
 Either reset may be applied alone. A core reset leaves the
 configuration registers and the SRAM contents unchanged. From the
-fourth clk edge after rst_n falls until the core's synchronized reset
-ends, every valid and ready output on clk is low. After the core reset
+fourth clk edge after rst_n falls until the fourth clk edge after it
+rises, every valid and ready output on clk is low. After the core reset
 the cluster drains: link_ready and halo_in_ready are high, and every
 word offered on link or halo_in is taken and discarded until a command
 is accepted (RESUME ends the drain and does nothing else). The link
 fabric and the halo network must be stopped before that command and
 restarted after it, from the first word of the new work. reg_ack is
-low from the third cfg_clk edge after either reset pin falls until that
-reset has ended as seen on cfg_clk.
+low from the third cfg_clk edge after either reset pin falls until the
+second cfg_clk edge after that pin rises. A metastable first sample in
+a reset's synchronizer adds one edge to each of these counts.
 
 Port timing
 -----------
@@ -153,7 +154,9 @@ sum. The tree adds the 16 sums (the fixed binary point makes the total
 independent of the order), computes alpha or beta as described in the
 interface, and returns the scalar to every cluster. DOT_POINT must be
 set alike in all clusters. The complete ``p . q`` is offered at most 18
-cycles after the last tile takes its last outer-pass beat, and every
+cycles after the last tile takes its last outer-pass beat, which the
+last tile takes two cycles after the handshake of the pass's last link
+word when that word is the last input the array waits for. Every
 iteration waits on the tree's round trip after it.
 
 Scan
@@ -411,7 +414,7 @@ release 1.0, the tile included.
   0, CORE_RESET 0, ITERATIONS = ``C`` and DONE at most ``min(C, K) - 1``.
   If that holds everywhere, every cluster ends at the end of iteration
   ``C``; if not, the interface gives the recovery. The 48 accesses of a
-  chip take about 1.5 us at 200 MHz on cfg_clk.
+  chip take 1.2 to 1.5 us at 200 MHz on cfg_clk.
 - A configuration reset clears what makes LIMIT act: after one, LIMIT is
   refused until ITERATIONS has been written again.
 - Scan chain 16 (cfg_clk) holds one more flop, 178 in all, the new

@@ -72,7 +72,9 @@ those of the outer pass: ``128 x 48 + 43`` = 6,187 and
 pass is array beat ``b``. The fabric may offer the words of a pass as
 soon as it likes; the cluster takes them as the array advances and may
 take the first words of the next pass early. Gaps in link_valid stall
-the array and lose nothing.
+the array and lose nothing. A solve may take up to three words beyond
+its last iteration and discards them. The stream of each solve starts at
+its first word.
 
 Slot ``k`` (bits ``96k + 95`` to ``96k``) of word ``b`` belongs to tile
 ``k``. Let ``q = b - off[k]`` with the offsets of the specification
@@ -152,13 +154,16 @@ Reduction port
 After the outer pass of each iteration the cluster offers ``p . q`` on
 red_sum, and after the update pass ``r' . r'``. red_sum_data is the
 96-bit two's-complement dot sum in units of ``2^-F``. Once red_sum has
-been taken, the cluster raises red_scalar_ready and waits for one scalar:
-alpha after ``p . q``, beta after ``r' . r'``, each a 16-bit mantissa in
-bits 15 to 0 and an 8-bit exponent in bits 23 to 16, value
+been taken, the cluster raises red_scalar_ready within two cycles, at the
+second clk edge after the one that takes the sum, and waits for one
+scalar: alpha after ``p . q``, beta after ``r' . r'``, each a 16-bit
+mantissa in bits 15 to 0 and an 8-bit exponent in bits 23 to 16, value
 ``M * 2^(E - 14)``. red_scalar_ready is low at all other times.
 
 The complete ``p . q`` is offered at most 18 cycles after the last tile
-takes its last outer-pass beat.
+takes its last outer-pass beat, which the last tile takes two cycles
+after the handshake of the pass's last link word when that word is the
+last input the array waits for.
 
 Register port
 -------------
@@ -167,19 +172,21 @@ The register port runs on cfg_clk. The host raises reg_req with
 reg_write, reg_addr and reg_wdata and holds them until it samples
 reg_ack high. reg_ack is high for exactly one cycle, and for a read
 reg_rdata is valid in that cycle. In the cycle after reg_ack the host
-may drop reg_req or present the next request. Registers on the cfg side
-answer in two cycles; COMMAND and STATUS cross to the core and answer
-in about eight cfg_clk cycles. A request that the host holds through a
-configuration reset is taken again after it as a new access, with the
-registers at their reset values: a host that resets the port drops
-reg_req while cfg_rst_n is low. reg_ack is low from the third cfg_clk
-edge after either reset pin falls until that reset has ended as seen
-through its synchronizer on cfg_clk; an access that meets a core reset
-is held and completed after it.
+may drop reg_req or present the next request. Counted from the first
+cfg_clk edge that samples reg_req, registers on the cfg side answer in
+two cycles, and COMMAND writes and STATUS reads, which cross to the
+core, in five to seven at the rated clocks. A request that the host
+holds through a configuration reset is taken again after it as a new
+access, with the registers at their reset values: a host that resets
+the port drops reg_req while cfg_rst_n is low. An access that meets a
+core reset is held while it lasts, completed after it, and takes effect
+once.
 
 Addresses are byte addresses of 32-bit registers; bits 1 and 0 are
 ignored. Reads of unlisted addresses return 0, and writes to them are
-acknowledged and have no effect.
+acknowledged and have no effect. Bits that a register does not list
+read 0 and ignore writes. COMMAND and STATUS_CLEAR read 0, and writes to
+ID and STATUS have no effect.
 
 Registers
 ~~~~~~~~~
@@ -240,15 +247,20 @@ bits    name        meaning
 13      TAG_ERROR   a halo_in word carried a tag other than the one expected
 14      REFUSED     a command was refused (cfg side, sticky)
 15      CORE_RESET  a core reset happened (cfg side, sticky)
-31..16  DONE        iterations completed by the current or last solve
+31..16  DONE        iterations completed by the current or last solve,
+                    0 after a core reset
 ======  ==========  ==========================================================
 
 Bits 13 to 8 are sticky in the core from one accepted command to the
 next. Bits 15 and 14 are sticky on the cfg side until written with 1 at
 STATUS_CLEAR; a status event in the same cycle as the clear wins. A
-STATUS read returns the core's state taken after the read was
+STATUS_CLEAR that meets a core reset acts once, either before the cfg
+side sees the reset, which then sets bit 15 again, or after the reset.
+A STATUS read returns the core's state taken after the read was
 requested. After a configuration reset STATUS reads 0 in bits 15 and
-14; after a core reset, bit 15 is 1 and bit 1 is 1.
+14; after a core reset, bit 15 is 1 and bit 1 is 1. Where the two
+resets overlap, bit 15 is 1 only if rst_n rises after cfg_rst_n, as
+seen on cfg_clk; DRAIN shows the core reset in every case.
 
 Iteration limit
 ~~~~~~~~~~~~~~~
@@ -277,13 +289,15 @@ the host end a running solve early, or extend it, without a core reset.
   DONE whole iterations, and the cluster offers no red_sum after its last
   iteration.
 - The core takes a LIMIT in one clk cycle, ``a``. The last cycle of an
-  iteration is the cycle at whose end DONE counts it. Whether an
-  iteration is the solve's last is decided with the count taken by the
-  end of the cycle two cycles before that iteration's last cycle: a
-  LIMIT acts on every iteration whose last cycle is ``a + 2`` or later,
-  and the count it takes is held from cycle ``a + 1``. An iteration
-  whose last cycle is ``a`` or ``a + 1`` ends as it would have without
-  the LIMIT, and the LIMIT acts from the next iteration.
+  iteration is the cycle at whose end DONE counts it. An iteration's
+  last cycle comes before the first halo_out word of the next
+  iteration. Whether an iteration is the solve's last is decided with
+  the count taken by the end of the cycle two cycles before that
+  iteration's last cycle: a LIMIT acts on every iteration whose last
+  cycle is ``a + 2`` or later, and the count it takes is held from
+  cycle ``a + 1``. An iteration whose last cycle is ``a`` or ``a + 1``
+  ends as it would have without the LIMIT, and the LIMIT acts from the
+  next iteration.
 - If that iteration was the solve's last, the solve ends there as it
   would have: the LIMIT is still accepted (REFUSED stays 0), and its
   count stays in the core's copy until the next accepted command
@@ -348,13 +362,16 @@ of step 2 every cluster is in iteration ``D + 1`` or an earlier one,
 since DONE only grows and every DONE read after it is at most ``D``. No
 cluster can end iteration ``D + 2``, nor any later one, until that whole
 iteration has run after the read, and the four passes of an iteration
-alone take ``12,760 + 1,024 x (ceil(18 / N) + max(2, ceil(6 / N)))``
-cycles with N vector multipliers (*HISQ normal-operator cluster*,
-Iteration and passes). With ``C = D + 2`` the window is one shortest
-iteration, and each extra iteration of ``C`` above it adds one. The
-accesses cross in six cfg_clk cycles (STATUS, COMMAND) or three (a
-register written on the cfg side), so the 48 accesses of steps 2 and 4,
-one after another, take about 1.5 us at 200 MHz.
+alone take at least
+``12,760 + 1,024 x (ceil(18 / N) + max(2, ceil(6 / N)))`` cycles with
+N vector multipliers (*HISQ normal-operator cluster*, Iteration and
+passes). With ``C = D + 2`` the window is one shortest iteration, and
+each extra iteration of ``C`` above it adds one. Counted from the edge
+that samples reg_req (Register port, above), a STATUS read or a COMMAND
+write answers in five to seven cfg_clk cycles and an ITERATIONS write
+in two. With the cycle in which the host presents each request, the 48
+accesses of steps 2 and 4, one after another, take 1.2 to 1.5 us at
+200 MHz.
 
 If step 5 fails on a cluster that still shows BUSY 1 and DONE at most
 ``C - 1``, repeat steps 1 to 5 with the same ``C``: a repeated LIMIT with
@@ -367,13 +384,16 @@ same time, after three.
 Resets at the ports
 -------------------
 
-From the fourth clk edge after rst_n falls until the core's synchronized
-reset ends, every clk-domain valid and ready output is low. After it ends, link_ready and
-halo_in_ready are high (the drain) and every offered word is discarded
-until a command is accepted. The user stops the link and halo sources
-before that command and restarts them after it. While cfg_rst_n is low
-reg_ack is low; the core keeps running. rst_n must be low for at least
-32 clk cycles and cfg_rst_n for at least 8 cfg_clk cycles.
+From the fourth clk edge after rst_n falls until the fourth clk edge
+after it rises, every clk-domain valid and ready output is low. From that
+edge link_ready and halo_in_ready are high (the drain) and every offered
+word is discarded until a command is accepted. The user stops the link
+and halo sources before that command and restarts them after it. reg_ack
+is low from the third cfg_clk edge after either reset pin falls until
+the second cfg_clk edge after that pin rises. A metastable first sample
+in a reset's synchronizer adds one edge to each of these counts. A
+configuration reset alone leaves the core running. rst_n must be low for
+at least 32 clk cycles and cfg_rst_n for at least 8 cfg_clk cycles.
 
 Where requests meet
 -------------------
@@ -397,7 +417,10 @@ STATUS_CLEAR and a status event together       the event wins
 halo_in word outside a load or the hop passes  not taken (halo_in_ready low), except in the drain
 red_scalar offered before red_sum is taken     not taken (red_scalar_ready low)
 link word while no solve runs                  not taken, except in the drain
-core reset during a register access            access held and completed after the reset
+core reset during a register access            access held while the reset lasts, completed after
+                                               it, and takes effect once
+STATUS_CLEAR and a core reset                  the clear acts once, before the reset is seen
+                                               (CORE_RESET then set again) or after it ends
 configuration reset during a register access   access lost; a repeated command is refused if busy,
                                                except LIMIT during a SOLVE
 gather and halo_out on one bank                gather first; halo_out takes a free bank

@@ -218,20 +218,38 @@ Iteration and passes
 A solve runs ITERATIONS CG iterations on fields x, r and p that were
 loaded beforehand (r and p hold ``b - A x``). An iteration is four
 passes; the array advances one beat per cycle unless it stalls.
-=========  ==================================  ==========  ======  ==============
+
+=========  ==================================  ==========  ======  ===========================
 pass       work                                reads       writes  beats
-=========  ==================================  ==========  ======  ==============
+=========  ==================================  ==========  ======  ===========================
 inner hop  t = D p on odd sites                p, halo     t       128 x 48 + 43
 outer hop  q = 4m^2 p - D t on even sites      t, p, halo  q       128 x 51 + 45
-update     x' = x + alpha p, r' = r - alpha q  x, p, r, q  x, r    1,024 x 18 / N
-direction  p' = r + beta p                     r, p        p       1,024 x 6 / N
-=========  ==================================  ==========  ======  ==============
+update     x' = x + alpha p, r' = r - alpha q  x, p, r, q  x, r    1,024 x ceil(18 / N)
+direction  p' = r + beta p                     r, p        p       1,024 x max(2, ceil(6 / N))
+=========  ==================================  ==========  ======  ===========================
 
 After the outer pass the cluster sends its partial ``p . q`` on the
 reduction port and waits for alpha; after the update pass it sends
 ``r' . r'`` and waits for beta. With N = 3 the four passes take 20,952
 beats. The pass transitions, the halo start of each hop pass and stalls
 must fit in the remaining 548 cycles of the 21,500-cycle goal.
+
+A vector pass gives each site a slot of whole cycles, which holds the
+site's read and a later write (*Sequencer*), so the slots of the two
+vector passes take ``1,024 x (ceil(18 / N) + max(2, ceil(6 / N)))``
+cycles. The vector passes meet the required 24,576 / N cycles at N = 2
+and 3 only, and take longer at N = 4 to 6, where the requirement is
+missed:
+
+===  ===========  ==============  ===============  ===============
+N    update slot  direction slot  designed cycles  required cycles
+===  ===========  ==============  ===============  ===============
+2    9            3               12,288           12,288
+3    6            2               8,192            8,192
+4    5            2               7,168            6,144
+5    4            2               6,144            4,915.2
+6    3            2               5,120            4,096
+===  ===========  ==============  ===============  ===============
 
 Hop order
 ~~~~~~~~~
@@ -323,6 +341,7 @@ Tile
 A tile takes one beat per cycle while ``beat_valid`` is high and
 accumulates a site's hops back to back. It has no backpressure and holds
 no SRAM. Every tile input and output is registered at the tile's edge.
+
 ==========  ====================================================================
 stage       content
 ==========  ====================================================================
@@ -547,9 +566,12 @@ valid outputs are low. After it ends, the core drains: link_ready and
 halo_in_ready are high and every word offered is taken and discarded,
 until the next accepted command ends the drain. A core that leaves reset
 ignores a command request that is already high until it has seen it low.
-The cfg side sets the sticky status bit CORE_RESET, drops any request in
-flight and withholds reg_ack until the core is out of reset, then
-repeats the request.
+The cfg side sets the sticky status bit CORE_RESET and withholds reg_ack
+while it sees the core reset. A register access in flight is held while
+the reset lasts, completed after it, and takes effect once: an access
+on the cfg side that has already acted is not repeated, and a command
+or STATUS read in flight to the core is dropped and sent again after
+the reset, to a core that the reset has returned to idle.
 
 A configuration reset alone returns the registers to their reset values
 and drops the cfg side of the handshake; the core finishes any command
@@ -609,7 +631,7 @@ all, routed                       --              267,604      --        --
 ================================  ==============  ===========  ========  =======================
 
 ``VECTOR_MULTIPLIERS`` is 3. With 2 the vector passes take
-``1,024 x 24 / 2`` = 12,288 beats and the iteration 24,960, over the
+``1,024 x (9 + 3)`` = 12,288 cycles and the four passes 25,048, over the
 goal, so 3 is the least that meets it, and every larger value moves the
 top further from its first estimate. The vector unit is 13,349 cells of
 the top at N = 3.

@@ -199,7 +199,8 @@ Testbench
 
 The testbench ``hisq_cluster_tb`` drives the cluster at its ports alone
 and judges it by the specification and the interface document. The
-design stands once, as ``dut``, with its default parameters. The
+design stands once, as ``dut``, with its default parameters but in the
+runs at other ``VECTOR_MULTIPLIERS`` of release 1.2 (below). The
 testbench reads the case files and writes no file. Each run ends with
 ``BENCH PASS`` or ``BENCH FAIL``, and every fault is printed as one line
 with the clk cycle, the port, and the expected and seen values.
@@ -704,3 +705,57 @@ A tile that is not active holds column 0 in every array advance, before
 its offset and after its last site, so the step changes nothing that the
 ports show; the ``inactive_tile`` line fails a run in which a tile that
 is not active is at another column in an advance. It survives, listed.
+
+Release 1.2: register accesses across a core reset and the range of N
+---------------------------------------------------------------------
+
+Release 1.2 mends two faults of release 1.1's RTL, each with a test that
+fails on release 1.1 and passes on release 1.2. The tests are a patch of
+the bench (``eco/corrections/tb.patch``), applied after release 1.1's.
+The twelve release runs and the eight LIMIT runs are unchanged, apart
+from three figure lines that the workload prints.
+
+=============================  =====================================================  ==========================
+run                            checks                                                 release 1.1's RTL
+=============================  =====================================================  ==========================
+``+test=core_reset_access``    rst_n falls at a quarter and at three quarters of      STATUS reads 0x00000002
+                               each cfg_clk cycle of an access, counted from the      after a STATUS_CLEAR of
+                               edge that raises reg_req, and stays low 32 clk         CORE_RESET with rst_n
+                               cycles: cycles 0 to 3 of a STATUS_CLEAR of             falling in cycle 0
+                               CORE_RESET, a MASS write and an ITERATIONS write,
+                               cycles 0 to 9 of a STATUS read and a RESUME. Each
+                               access is
+                               acknowledged exactly once after the reset, STATUS
+                               then reads 0x8002, written registers hold their
+                               value, and a RESUME acknowledged after the reset
+                               leaves 0x8000
+workload at N = 2 to 6         the workload with ``VECTOR_MULTIPLIERS`` of 2, 3, 4,   at N = 2 the vector unit's
+                               5 and 6: every store matches the case, and the run     ``slot_free`` assertion
+                               prints the update and direction pass lengths and the   fails at the first update
+                               iteration's cycles                                     capture
+=============================  =====================================================  ==========================
+
+The bench gains a parameter ``VECTOR_MULTIPLIERS`` (default 3), which it
+passes to the design only with the macro ``SET_VECTOR_MULTIPLIERS``
+defined, since a netlist has no parameter. It fails the 21,500-cycle
+goal at N of 4 or more, leaves it to the sign-off's goal at N = 3 and
+only prints it at N = 2. The update pass is counted from alpha's
+red_scalar handshake to the red_sum handshake of ``r' . r'``, and the
+direction pass from beta's handshake to the next iteration's first
+halo_out handshake.
+
+``make eco-bench-reset-access`` runs the first in four-state simulation,
+and release 1.2's sign-off configuration names it as a third bench
+(``[[extra_bench]]``), which counts for coverage and mutants. ``make
+eco-bench-multipliers`` runs the second at each N. Both are in CI and in
+release 1.2's release checks; ``make eco-bench-monitors`` binds the
+monitors into the reset-access run as well.
+
+The reset-access run checks the count of a STATUS_CLEAR's effect
+through CORE_RESET; a MASS or ITERATIONS write taken twice with the same
+value cannot be seen at the ports, so those are checked by value and by
+a single acknowledge. Of the commands only RESUME is swept; LOAD, STORE
+and SOLVE meeting a core reset are not, and LIMIT is covered by
+``limit_resets``. The fall is placed away from the clock edges, so no
+metastable sample is modelled. The LIMIT runs place their LIMITs for
+N = 3 and are not run at other N.
