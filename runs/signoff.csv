@@ -53,3 +53,16 @@ hisq_tile_1ghz,setup_slack_ns,0.024175
 hisq_tile_1ghz,synth_cells,17731
 hisq_tile_1ghz,timed_endpoints,9740
 hisq_tile_1ghz,wire_length_um,95011.8
+hisq_tile_corrections,bench_iteration_cycles,21149
+hisq_tile_corrections,cell_area_um2,2753.05
+hisq_tile_corrections,core_area_um2,4414.24
+hisq_tile_corrections,die_area_um2,4619.53
+hisq_tile_corrections,excepted_endpoints,0
+hisq_tile_corrections,exceptions,1
+hisq_tile_corrections,hold_slack_ns,0.009169
+hisq_tile_corrections,period_ns,1.176
+hisq_tile_corrections,power_mw,5.25149
+hisq_tile_corrections,setup_slack_ns,0.025074
+hisq_tile_corrections,synth_cells,17078
+hisq_tile_corrections,timed_endpoints,12137
+hisq_tile_corrections,wire_length_um,92208.3
