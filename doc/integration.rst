@@ -90,7 +90,8 @@ resets              ``rst_n``, ``cfg_rst_n``            0          --         fu
 
 A percentage is of the period of the port's clock. scan_in and scan_out
 0 to 15 are on clk, and 16 on cfg_clk. scan_en is 0 in func mode and 1
-in shift mode, where it is timed on clk.
+in shift mode, where it is timed on clk and on cfg_clk, with 40% of the
+period, to every scan flop and clock gate.
 
 Because the budgets count from the mean clock arrival at the cluster's
 registers, the chip's clock tree must deliver clk and cfg_clk to the

@@ -71,6 +71,20 @@ from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "configuration reset pin, synchronized on cfg_clk by the register port's u_cfg_reset_sync"
 
+# shift mode leaves scan_en free, so the reset pins reach the same synchronizers through the scan flops'
+# functional inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "core reset pin in shift mode, through the functional input of the scan flops of u_reset_sync and of the register port's u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["shift"]
+reason = "configuration reset pin in shift mode, through the functional input of the scan flops of the register port's u_cfg_reset_sync"
+
 # register port handshake: one level each way through a sync_cell
 [[crossing]]
 scheme = "synchroniser"
