@@ -481,3 +481,32 @@ earliest cfg_clk arrival of release 1.1's timing view would leave the
 register port's inputs 10.9 ps short of hold at FF: balance cfg_clk to
 the mean of the clocks report. The clk groups read as in release 1.0,
 within 0.6 ps.
+
+Release 1.2: corrections
+------------------------
+
+Release 1.2 is release 1.1's cluster with the register port's handling
+of an access that meets a core reset mended (*HISQ cluster interface*,
+Register port), made as an ECO on release 1.1's routed database, and
+with constraints that time scan_en in shift mode at both levels. For the
+chip it changes the following; everything else above stands as written
+for release 1.1.
+
+- Take the GDS, netlist, parasitics and timing views of release 1.2's
+  hand-off (``make eco-handoff``, in ``build/eco/corrections/handoff/``).
+  Outline, pins, pin order, abstract obstructions, power grid, bumps and
+  clock tree are release 1.1's, held by the sign-off's frozen check. The
+  tile is release 1.0's.
+- The delivered shift constraints leave scan_en free and give it an
+  input delay of 40% of the 10 ns period on clk and on cfg_clk. The
+  tester must meet that budget against each clock. An OpenSTA session of
+  the delivered shift constraints, as the hand-off check reads func mode,
+  finds no untimed path.
+- In release 1.2's hand-off check every group holds at the mean, the
+  least at the link inputs for setup at SS (+58.0 ps) and at the
+  register port's inputs for hold at FF (+30.0 ps), as in release 1.1.
+  Of the cfg_clk groups in the table above only the register port's
+  outputs read otherwise: +2,484.1 ps of setup at SS at the mean and
+  +2,405.6 ps at the worse end. The clocks' mean arrivals are
+  unchanged: clk 460.5 ps at SS and 259.3 ps at FF, cfg_clk 143.7 and
+  80.7 ps.

@@ -293,12 +293,14 @@ release-1.2:
 	$(MAKE) ECO=corrections eco-signoff
 	$(MAKE) ECO=corrections eco-release-checks
 
-# the picture of the ECO's cells in the README, from the ECO's final DEF
+# the picture of the ECO's cells in the README, from the ECO's final DEF against its start's
+ECO_PICTURE_iteration_limit := doc/pictures/$(CLUSTER)_eco.png
+ECO_PICTURE := $(or $(ECO_PICTURE_$(ECO)),doc/pictures/$(CLUSTER)_$(ECO).png)
 .PHONY: eco-picture
 eco-picture:
 	$(MAKE) $(eco_as_built) $(ECO_DIR)/final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE=doc/pictures/$(CLUSTER)_eco.png \
-	    PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" PICTURE_BEFORE=$(CLUSTER_DIR)/12_final.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE=$(ECO_PICTURE) \
+	    PICTURE_LEFS="$(CLUSTER_MACRO_LEF)" PICTURE_BEFORE=$(ECO_START).def \
 	    $(PIN) openroad -gui -no_init -exit eco/picture.tcl > $(ECO_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/logs/picture.log; exit 1; }
 	grep "^picture: " $(ECO_DIR)/logs/picture.log
