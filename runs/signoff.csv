@@ -13,6 +13,22 @@ hisq_cluster,setup_slack_ns,0.019095
 hisq_cluster,synth_cells,50742
 hisq_cluster,timed_endpoints,69140
 hisq_cluster,wire_length_um,1.32346e+06
+hisq_cluster_corrections,bench_direction_pass_cycles,2072
+hisq_cluster_corrections,bench_iteration_cycles,21149
+hisq_cluster_corrections,bench_update_pass_cycles,6160
+hisq_cluster_corrections,cell_area_um2,15472.2
+hisq_cluster_corrections,core_area_um2,122276
+hisq_cluster_corrections,die_area_um2,123813
+hisq_cluster_corrections,excepted_endpoints,47046
+hisq_cluster_corrections,exceptions,8
+hisq_cluster_corrections,hold_slack_ns,0.00731
+hisq_cluster_corrections,max_delays_ns,11.176
+hisq_cluster_corrections,period_ns,1.176
+hisq_cluster_corrections,power_mw,162.546
+hisq_cluster_corrections,setup_slack_ns,0.019262
+hisq_cluster_corrections,synth_cells,50794
+hisq_cluster_corrections,timed_endpoints,84658
+hisq_cluster_corrections,wire_length_um,1.32419e+06
 hisq_cluster_iteration_limit,bench_iteration_cycles,21149
 hisq_cluster_iteration_limit,cell_area_um2,15470.5
 hisq_cluster_iteration_limit,core_area_um2,122276
