@@ -127,3 +127,14 @@ At ce2d8ce, with the check mended, a clean clone passed all 42 checks in
 the seventh lane.
 At 49180a2, after the speed grade's cluster went back to the release's
 make targets, a clean clone passed the same 42 checks in 858 s.
+
+Release 1.2's checks
+--------------------
+
+From 92934bf the ECO checks run on release 1.2's sources, and the
+simulation lane adds the reset-access run and the workload at N = 2 to 6
+(44 checks). A clean clone at 760cdda passed all 44 in 1,015 s, run
+with ``taskset -c 8-14`` (seven cores, where every lane has them all)
+beside the cluster's whole sign-off on the other eight cores. Its
+longest checks: ``eco-bench`` 1,013 s, ``g1-cluster-place`` 447 s and
+``cluster-early`` 438 s.

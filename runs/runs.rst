@@ -349,3 +349,23 @@ figure that the stage does not have yet.
      - --
      - die 416.88 x 297.00 um
      - 6a789c6, ``make g1-cluster-finish CPUS=8-14 THREADS=7``; ``signoff run signoff/hisq_cluster_1ghz.toml --only slack -j 4``
+   * - `release_1_2 tile <release_1_2.rst>`_
+     - hisq_tile, release 1.0's layout
+     - whole sign-off at the release bars with release 1.2's constraints: SIGNOFF PASS, 28 checks; the first run failed the record (no row), a run with --record wrote it
+     - +25.1 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - die 96.12 x 48.06 um, 62.8%
+     - 6693e01, ``make ECO=corrections eco-tile-signoff CPUS=0-7 THREADS=8``
+   * - `release_1_2 cluster <release_1_2.rst>`_
+     - hisq_cluster_corrections
+     - ECO on release 1.1's final database to GDS; whole sign-off at the release bars: SIGNOFF PASS, 31 checks; the first run failed crossings in shift mode and was stopped
+     - +19.3 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - die 416.88 x 297.00 um
+     - 760cdda, ``make ECO=corrections eco-gds eco-signoff CPUS=0-7 THREADS=8``

@@ -20,6 +20,15 @@ run is [runs/release.rst](runs/release.rst).
 
 ## Status
 
+Release 1.2 is the release to integrate: release 1.1 with three faults
+mended and a fourth listed as a miss, made as an ECO on release 1.1's
+routed cluster, with release 1.0's tile signed off again under
+constraints that time scan_en in shift mode. Both levels of release 1.2 are signed off at 850 MHz: each
+whole sign-off at the release bars ended SIGNOFF PASS, and its release
+checks passed. See *Release 1.2*
+below; the chip takes its hand-off (`make eco-handoff`). Releases 1.1,
+1.0.1 and 1.0 below are as they were released.
+
 Release 1.0.1 is commit f223212: release 1.0's layouts and figures, with
 every time-out of the cluster's sign-off four times the default. Release
 1.0 (commit 7282112) passed its release run here, but a clean rebuild on
@@ -137,7 +146,7 @@ give it fewer.
 
 | command | result |
 |---|---|
-| `make ci` | in seven lanes side by side (runs/ci.rst): model tests and cases of the release and of the ECO, the release sources against their sums, the bench with coverage and mutants of the tile and of the ECO cluster, the LIMIT runs, four-state and random-start runs, the internal monitors of both benches and their fault runs, both levels through placement with their checks and size checks, early sign-off, equivalence; the speed grade's fault cases and both of its levels through placement with their early sign-off; the released cluster's bench (`make bench-cluster-release`) is left out, as runs/ci.rst says |
+| `make ci` | in seven lanes side by side (runs/ci.rst): model tests and cases of the release and of the ECO (release 1.2's), the release sources against their sums, the bench with coverage and mutants of the tile and of the ECO cluster, the LIMIT runs, the reset-access run, the workload at N = 2 to 6, four-state and random-start runs, the internal monitors of both benches and their fault runs, both levels through placement with their checks and size checks, early sign-off, equivalence; the speed grade's fault cases and both of its levels through placement with their early sign-off; the released cluster's bench (`make bench-cluster-release`) is left out, as runs/ci.rst says |
 | `make signoff` | both levels from RTL to GDS, the whole sign-off of each at the release bars (tile first), the release checks and the hand-off |
 | `make handoff` | `build/handoff/`: cluster GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC by mode, the tile's views, the Vt-mix reports and SHA256SUMS |
 | `make handoff-check`, `make handoff-check-fault` | the hand-off read as chip integration reads it, with the kit alone, and the cluster's Liberty timed against its port budgets; the fault run must fail on each bad view |
@@ -150,11 +159,59 @@ give it fewer.
 | `make bench-four-state`, `make bench-random-start` | the testbench in the simulator |
 | `make bench-monitors`, `make bench-monitors-fault` | the twelve runs with the internal monitors bound in: outer-pass latency and the surviving mutants' conditions |
 | `python3 model/gen_cases.py` | the test cases under `tests/cases/`, from the model |
+| `make release-1.2` | release 1.2: release 1.0's cluster and release 1.1's ECO to GDS, release 1.2's ECO on it, the tile's whole sign-off with the new constraints, the cluster's whole sign-off at the release bars and its release checks |
 | `make release-1.1` | release 1.1: release 1.0's tile with its whole sign-off, its cluster to GDS, the ECO, the ECO's whole sign-off at the release bars and its release checks |
-| `make eco-sources`, `make eco-gds`, `make eco-signoff` | the patched copies of the RTL, bench, model and cases; the ECO from release 1.0's routed cluster to GDS; its whole sign-off |
-| `make eco-release-checks` | the ECO's size, Vt mix, scan shift, flat timing, four-state runs, LIMIT runs, monitors with their fault cases, hand-off and hand-off check |
-| `make eco-bench`, `make eco-bench-limit`, `make eco-bench-monitors`, `make eco-bench-monitors-fault` | the patched bench with coverage and mutants; the eight LIMIT runs in four states; the patched monitors in the twenty runs; their fault cases |
+| `make eco-sources`, `make eco-gds`, `make eco-signoff` | the patched copies of the RTL, bench, model, cases, constraints and scripts; the ECO from its start (release 1.1's routed cluster for release 1.2) to GDS; its whole sign-off. `ECO=corrections` (release 1.2) is the default, `ECO=iteration_limit` is release 1.1 |
+| `make eco-tile-signoff` | release 1.0's routed tile, whole sign-off with the ECO's constraints (release 1.2) |
+| `make eco-release-checks` | the ECO's size, Vt mix, scan shift, flat timing, four-state runs, LIMIT runs, monitors with their fault cases, its own runs (release 1.2: the reset-access run and the workload at N = 2 to 6), hand-off and hand-off check |
+| `make eco-bench`, `make eco-bench-limit`, `make eco-bench-monitors`, `make eco-bench-monitors-fault` | the patched bench with coverage and mutants; the eight LIMIT runs in four states; the patched monitors in the twenty runs (twenty-one in release 1.2); their fault cases |
+| `make eco-bench-reset-access`, `make eco-bench-multipliers` | release 1.2's register accesses that meet a core reset; the workload with VECTOR_MULTIPLIERS of 2 to 6, with the vector passes' lengths |
 | `make release-sources-check`, `make release-sources-check-fault` | the sources that build release 1.0.1 against their recorded SHA-256 sums; a changed copy must fail |
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with these changes (run record
+[runs/release_1_2.rst](runs/release_1_2.rst)):
+
+| item | change | test |
+|---|---|---|
+| VECTOR_MULTIPLIERS = 2 | the sequencer's slot counter takes its width from the longer vector-pass slot; at N = 2 it was three bits for a 9-cycle slot, a site was read every cycle and every solve failed. At N = 3 the netlist is unchanged | the workload at N = 2 to 6 (`make eco-bench-multipliers`): fails at N = 2 on release 1.1, passes at every N |
+| a register access that meets a core reset | a local access (a cfg-side register or STATUS_CLEAR) that has acted is held while the core reset lasts and acknowledged after it, once; a refusal that meets a core reset is not counted. Release 1.1 repeated the access, so a STATUS_CLEAR cleared CORE_RESET a second time | `+test=core_reset_access` (`make eco-bench-reset-access`, and a third bench of the sign-off): fails on release 1.1 |
+| scan_en at sign-off | shift mode leaves scan_en free at both levels, and the cluster times it on clk and cfg_clk with 40% of the 10 ns period, setup and hold, to every scan flop and clock gate; the layout mode times it on both clocks with the whole core period | the sign-off's shift mode at both levels |
+| vector passes at N = 4 to 6 | not changed: the slots of ceil(18 / N) and max(2, ceil(6 / N)) cycles a site meet 24,576 / N cycles at N = 2 and 3 only (a miss at N = 4 to 6, *Open items*) | figures of `make eco-bench-multipliers` |
+
+The ECO (`eco/corrections`, `make eco-gds`) starts from release 1.1's
+routed cluster: it placed 24 cells and removed 4, with no cell moved and
+nothing to repair; the sign-off counts 63 nets rerouted (goals 39, 38, 0
+and 121, set from the cones' counts before the first layout step). The
+tile is release 1.0's layout. Timing of scan_en needed no change to
+either layout.
+
+![area of release 1.2's ECO cells in the routed cluster, the 24 cells that the ECO placed highlighted in green near the register port](doc/pictures/hisq_cluster_corrections.png)
+
+The picture is made by `make eco-picture` from the ECO's final DEF
+against release 1.1's.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| tile whole sign-off, release bars, new constraints | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 6693e01, `make eco-tile-signoff CPUS=0-7 THREADS=8` |
+| tile setup WNS at SS / hold WNS at FF, func | 0 | +25.1 / +9.2 ps | same |
+| tile scan_en in shift mode, setup at SS / hold at FF | 0 | +5,351 ps / +9.2 ps (the mode's worst hold) | same |
+| tile static IR drop / power | 0.5% / reported | 0.42% / 5.25 mW | same |
+| cluster whole sign-off, release bars, levels with that tile run | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (frozen ports, pins, pin order, outline and clock tree, goals and record included) | 760cdda, `make ECO=corrections eco-signoff CPUS=0-7 THREADS=8` |
+| cluster setup WNS at SS / hold WNS at FF, func | 0 | +19.3 / +7.3 ps (release 1.1: +19.3 / +7.3) | same |
+| cluster scan_en in shift mode, setup at SS / the mode's hold at FF | 0 | +4,865 ps / +7.3 ps | same |
+| ECO cells added / removed / moved, nets rerouted | 39 / 38 / 0 / 121 | 24 / 4 / 0 / 63 | same |
+| cluster static IR drop / workload power | 1.5% / reported | 0.96% / 162.5 mW (estimate) | same |
+| line / branch coverage, cluster | 90% / 90% | 99.3% / 98.7% | same |
+| mutants caught, cluster | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | same |
+| release checks: size, Vt mix, scan shift, flat timing, four-state, LIMIT, monitors, reset-access, N = 2 to 6, hand-off and its check | each passes | each passed (runs/release_1_2.rst) | 6693e01, `make ECO=corrections eco-release-checks CPUS=8-14 THREADS=8` |
+| flat timing across both levels, func setup at SS / hold at FF | 0 | +10.3 / +8.4 ps | same |
+| flat timing, shift mode with scan_en free | 0 | +4,476.8 / +8.4 ps | same |
+| SLVT / RVT after recovery, tile / top | at most 28% / at least 30% | 2.1% / 92.0%, 5.7% / 90.9% | same |
+| hand-off check at the mean, SS setup / FF hold | 0 | +58.0 ps (link inputs) / +30.0 ps (register port inputs) | same |
+| iteration cycles at N = 2 / 3 / 4 / 5 / 6, workload | 21,500 at N of 3 or more | 25,246 / 21,149 / 20,125 / 19,102 / 18,075 | same, `make eco-bench-multipliers` |
+| CI on a clean clone | 20 minutes | 44 passed in 1,015 s on 7 cores, beside the cluster's sign-off on the other 8 | 760cdda, `.ci/run` |
 
 ## Release 1.1
 
@@ -208,9 +265,13 @@ outlines, everything else as specified (*HISQ normal-operator cluster*,
 Speed grade at 1 GHz). It is not released: its cluster does not meet
 1 GHz yet.
 
-- Sources: `grade_1ghz/` holds everything of its own. Its RTL is release
-  1.1's patched copy (`make g1-sources`, no RTL change yet); its
-  constraints are a copy of the release's with the core period at
+- Sources: `grade_1ghz/` holds everything of its own. Its RTL is the
+  default ECO's patched copy, release 1.2's since commit 92934bf (`make
+  g1-sources`, no RTL change of its own yet); every figure of the speed
+  grade below was made on release 1.1's copy, before that commit. Its
+  constraints are a copy of release 1.1's, whose shift mode holds scan_en
+  at 1 (release 1.2's timing of scan_en is not carried into them), with
+  the core period at
   1.000 ns and the tile's port budgets at 0.60 ns each way; its settings
   source the release's and change only what its runs called for (the
   cluster's LVT clock buffers, the tile's M5 strap pitch); its tile
@@ -295,6 +356,31 @@ Figures of the speed grade (sign-off excerpts in runs/grade_1ghz_signoff.rst):
 | `make g1-tile-signoff`, `make g1-cluster-signoff`, `make release-2.0` | the whole sign-off of each level; release 2.0's target runs both, its release checks are not written yet |
 
 ## Open items
+
+- Release 1.2's vector passes miss the required 24,576 / N cycles at
+  N = 4 to 6 (*HISQ normal-operator cluster*, Iteration and passes): the
+  sequencer's slots of ceil(18 / N) and max(2, ceil(6 / N)) cycles a
+  site take 7,168, 6,144 and 5,120 cycles against 6,144, 4,915 and
+  4,096. In the workload at 92934bf (`make eco-bench-multipliers`) the
+  update and direction passes took 5,136 and 2,072 cycles at N = 4,
+  4,113 and 2,072 at N = 5 and 3,088 and 2,071 at N = 6, each pass with
+  its pipeline and round-trip latency. The delivered N is 3, where they
+  are met; meeting them at N = 4 to 6 needs slots that share cycles
+  between sites.
+- Release 1.2's reset-access run sweeps only RESUME among the commands
+  (LIMIT has its own run; LOAD, STORE and SOLVE meeting a core reset are
+  not run), checks a MASS or ITERATIONS write taken twice by value only,
+  which cannot show a double write of one value, and models no
+  metastable sample. The LIMIT runs place their LIMITs for N = 3 and run
+  at N = 3 only.
+- At the cluster's sign-off the tiles' scan_en pins are no endpoints,
+  since the tile's timing view is of func mode; the cluster's scan_en
+  tree into the tiles is timed only by the project's flat timing in
+  shift mode (+4,476.8 ps of setup at SS, +8.4 ps of hold at FF over
+  all shift paths, release 1.2's release checks).
+- `make release-1.2` has not been run whole from a clean clone: its
+  steps ran one by one in the development build (runs/release_1_2.rst).
+- The speed grade's constraints do not time scan_en in shift mode yet.
 
 - Release 2.0, the speed grade at 1 GHz, is not done. Its cluster misses
   1.000 ns by 129.8 ps at global routing after four closure attempts,
