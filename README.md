@@ -23,11 +23,11 @@ run is [runs/release.rst](runs/release.rst).
 Release 1.2 is the release to integrate: release 1.1 with three faults
 mended and a fourth listed as a miss, made as an ECO on release 1.1's
 routed cluster, with release 1.0's tile signed off again under
-constraints that time scan_en in shift mode. Both levels of release 1.2 are signed off at 850 MHz: each
-whole sign-off at the release bars ended SIGNOFF PASS, and its release
-checks passed. See *Release 1.2*
-below; the chip takes its hand-off (`make eco-handoff`). Releases 1.1,
-1.0.1 and 1.0 below are as they were released.
+constraints that time scan_en in shift mode. Both levels of release 1.2
+are signed off at 850 MHz: the whole sign-off of each at the release
+bars ended SIGNOFF PASS, and the ECO's release checks passed (see
+*Release 1.2* below). The chip takes its hand-off (`make eco-handoff`).
+Releases 1.1, 1.0.1 and 1.0 below are as they were released.
 
 Release 1.0.1 is commit f223212: release 1.0's layouts and figures, with
 every time-out of the cluster's sign-off four times the default. Release
