@@ -66,7 +66,9 @@ fabric and the halo network must be stopped before that command and
 restarted after it, from the first word of the new work. reg_ack is
 low from the third cfg_clk edge after either reset pin falls until the
 second cfg_clk edge after that pin rises. A metastable first sample in
-a reset's synchronizer adds one edge to each of these counts.
+a reset's synchronizer adds one edge to each of these counts, and the
+reset's delay from its pin to the synchronizers, at most one core
+period, can add one more.
 
 Port timing
 -----------

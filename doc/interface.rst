@@ -391,7 +391,9 @@ word is discarded until a command is accepted. The user stops the link
 and halo sources before that command and restarts them after it. reg_ack
 is low from the third cfg_clk edge after either reset pin falls until
 the second cfg_clk edge after that pin rises. A metastable first sample
-in a reset's synchronizer adds one edge to each of these counts. A
+in a reset's synchronizer adds one edge to each of these counts, and the
+reset's delay from its pin to the synchronizers, at most one core
+period, can add one more. A
 configuration reset alone leaves the core running. rst_n must be low for
 at least 32 clk cycles and cfg_rst_n for at least 8 cfg_clk cycles.
 
