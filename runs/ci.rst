@@ -138,3 +138,5 @@ with ``taskset -c 8-14`` (seven cores, where every lane has them all)
 beside the cluster's whole sign-off on the other eight cores. Its
 longest checks: ``eco-bench`` 1,013 s, ``g1-cluster-place`` 447 s and
 ``cluster-early`` 438 s.
+At 3e3c62b a clean clone passed the same 44 checks in 737 s on all 15
+cores.

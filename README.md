@@ -211,7 +211,7 @@ against release 1.1's.
 | SLVT / RVT after recovery, tile / top | at most 28% / at least 30% | 2.1% / 92.0%, 5.7% / 90.9% | same |
 | hand-off check at the mean, SS setup / FF hold | 0 | +58.0 ps (link inputs) / +30.0 ps (register port inputs) | same |
 | iteration cycles at N = 2 / 3 / 4 / 5 / 6, workload | 21,500 at N of 3 or more | 25,246 / 21,149 / 20,125 / 19,102 / 18,075 | same, `make eco-bench-multipliers` |
-| CI on a clean clone | 20 minutes | 44 passed in 1,015 s on 7 cores, beside the cluster's sign-off on the other 8 | 760cdda, `.ci/run` |
+| CI on a clean clone | 20 minutes | 44 passed in 737 s on 15 cores (1,015 s on 7 cores at 760cdda, beside the cluster's sign-off on the other 8) | 3e3c62b, `.ci/run` |
 
 ## Release 1.1
 
