@@ -104,6 +104,7 @@ eco-bench-multipliers: eco-sources $(ECO_SIM_DIR)/files.f
 	$(foreach count,$(ECO_MULTIPLIERS),$(call multiplier-run,$(count),$(ECO_MULTIPLIER_DIR)/$(count).log)$(newline))
 	grep -H "FIGURE" $(ECO_MULTIPLIER_DIR)/*.log
 
-# the register accesses that meet a core reset, in four states
+# the register accesses that meet a core reset, in four states; an ECO whose bench has none fails
 eco-bench-reset-access: eco-sources
+	@test -n "$(ECO_RESET_RUNS)" || { echo "bench: the bench of ECO $(ECO) has no reset-access run"; exit 1; }
 	$(MAKE) eco-bench-four-state BENCH_RUNS_FOUR_STATE="$(ECO_RESET_RUNS)"
